@@ -1,0 +1,22 @@
+// Single-port 128x64 memory model
+
+module fakeram7_128x64 (
+    input  wire        clk,
+    input  wire        ce_in,
+    input  wire        we_in,
+    input  wire [6:0]  addr_in,
+    input  wire [63:0] wd_in,
+    output reg  [63:0] rd_out
+);
+
+    reg [63:0] mem [0:127];
+
+    // Write cycles leave the read data unchanged
+    always @(posedge clk) begin
+        if (ce_in && we_in)
+            mem[addr_in] <= wd_in;
+        if (ce_in && !we_in)
+            rd_out <= mem[addr_in];
+    end
+
+endmodule
