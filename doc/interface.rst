@@ -107,7 +107,9 @@ input that breaks it:
   all four streams.
 - A header is never sent while the previous event on its stream is still open,
   that is, before that event's ``last``.
-- At most one event begins per 576 cycles, averaged over any four events.
+- Each event arrives within a slot of 576 consecutive edges: every word of
+  event E, on every stream, is sampled inside E's slot, and the slot of E+1
+  begins after the slot of E ends. Slots may be separated by idle time.
 
 A track word outside an event (after ``last`` and before the next header) is
 ignored. Configuration words may be sent at any time on stream 0, inside an
@@ -397,8 +399,9 @@ Port                   Dir   Width  Meaning
 The top passes only the words of processed events, with configuration and
 reserved words removed, and writes the settings set of each event into its
 header. An empty ambiguous list is sent as one beat with ``amb_valid`` 0 and
-``amb_last`` 1. Both revisions have every port at this width, and the base
-revision sends 0 in ``PP``.
+``amb_last`` 1. Both revisions have every port at this width. The base
+revision sends 0 in ``PP`` and sends the prompt bit of each ambiguous entry,
+which only the final revision's ranker uses.
 
 Vertex ranker (``vertex_ranker``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
