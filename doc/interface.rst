@@ -155,6 +155,11 @@ When ``bx0`` is accepted, the staged set becomes the active set. If a packet's
 staged set from before that packet, and the packet becomes active at the next
 ``bx0``.
 
+``bx0`` comes once per orbit (every 198 slots). The design keeps two active
+sets, so an event keeps its settings until the second ``bx0`` after it was
+tagged. A source that sends ``bx0`` more often must let each event's last
+vertex word leave before that second ``bx0``.
+
 Each event uses one set of settings from start to finish. It is the set that
 is active at the edge at which the event's first header, on any stream, is
 accepted. A header accepted at the same edge as ``bx0`` takes the newly
