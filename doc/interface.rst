@@ -426,8 +426,10 @@ the five ``cfg_`` inputs like an accumulator, and for each accumulator i (0 to
   four ``candI_ready`` are high.
 - The gather starts when all four ``sumI_ready`` are high, with one pulse to
   all four.
-- Reassignment reads the lists of accumulators 0 and 1 side by side, then
-  those of 2 and 3.
+- Reassignment asks all four accumulators for their lists with one pulse and
+  takes the four lists side by side, one entry from each per cycle. It lasts
+  a fixed 70 cycles whatever the lists hold, so the vertex words of an event
+  do not move with its number of ambiguous tracks.
 
 Settings inside the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -22,8 +22,9 @@ module rnk_peak_list (
     reg  [2:0]   last_delay;
 
     reg  [35:0]  entry [0:K-1];
-    reg  [143:0] pass [0:K-1];
-    reg  [K-1:0] token;
+    reg  [143:0] pass [0:K/2-1];
+    wire [143:0] carry [0:K-1];
+    reg  [K/2-1:0] token;
 
     wire [143:0] gated;
     wire [35:0]  g0;
@@ -79,7 +80,7 @@ module rnk_peak_list (
     assign l2 = layer3[107:72];
     assign l3 = layer3[143:108];
 
-    // Insert through a chain of cells, one group per cell per cycle
+    // Insert through a chain of cells, two cells per cycle
     generate
         for (i = 0; i < K; i = i + 1) begin : g_cell
             wire [143:0] incoming;
@@ -98,8 +99,10 @@ module rnk_peak_list (
 
             if (i == 0) begin : g_first
                 assign incoming = {l3, l2, l1, l0};
-            end else begin : g_next
-                assign incoming = pass[i-1];
+            end else if (i % 2 == 1) begin : g_odd
+                assign incoming = carry[i-1];
+            end else begin : g_even
+                assign incoming = pass[i/2-1];
             end
 
             assign in0 = incoming[35:0];
@@ -118,14 +121,21 @@ module rnk_peak_list (
             assign out2 = beat3 ? in3 : (beat2 ? entry[i] : in2);
             assign out3 = beat3 ? entry[i] : in3;
 
+            assign carry[i] = {out3, out2, out1, out0};
+
             always @(posedge clk) begin
-                if (rst || clear) begin
+                if (rst || clear)
                     entry[i] <= 36'd0;
-                    pass[i] <= 144'd0;
-                end else begin
-                    if (beat0)
-                        entry[i] <= in0;
-                    pass[i] <= {out3, out2, out1, out0};
+                else if (beat0)
+                    entry[i] <= in0;
+            end
+
+            if (i % 2 == 1) begin : g_pass
+                always @(posedge clk) begin
+                    if (rst || clear)
+                        pass[i/2] <= 144'd0;
+                    else
+                        pass[i/2] <= carry[i];
                 end
             end
 
@@ -136,9 +146,9 @@ module rnk_peak_list (
     // Follow the readout's last group down the chain
     always @(posedge clk) begin
         if (rst || clear)
-            token <= {K{1'b0}};
+            token <= {(K/2){1'b0}};
         else
-            token <= {token[K-2:0], last_delay[2]};
+            token <= {token[K/2-2:0], last_delay[2]};
     end
 
     always @(posedge clk) begin
@@ -146,10 +156,10 @@ module rnk_peak_list (
             busy <= 1'b0;
             done <= 1'b0;
         end else begin
-            done <= token[K-1];
+            done <= token[K/2-1];
             if (clear)
                 busy <= 1'b1;
-            else if (token[K-1])
+            else if (token[K/2-1])
                 busy <= 1'b0;
         end
     end

@@ -9,8 +9,7 @@ module rnk_reassign (
     input  wire                      ranked_parity,
     input  wire [5*`SIWA_K-1:0]      ranks0,
     input  wire [5*`SIWA_K-1:0]      ranks1,
-    output wire                      start_low,
-    output wire                      start_high,
+    output wire                      start,
     input  wire [3:0]                amb_valid,
     input  wire [3:0]                amb_last,
     input  wire [111:0]              amb_data,
@@ -30,7 +29,7 @@ module rnk_reassign (
     output wire                      shift_en,
     output wire [139:0]              shift_key,
     output wire [19:0]               shift_index,
-    output reg                       sort_start,
+    output wire                      sort_start,
     output reg                       sort_parity,
     output wire [26*`SIWA_K-1:0]     weights0,
     output wire [26*`SIWA_K-1:0]     weights1,
@@ -41,69 +40,68 @@ module rnk_reassign (
 );
 
     localparam K = `SIWA_K;
-    localparam IDLE = 3'd0;
-    localparam LOW = 3'd1;
-    localparam HIGH = 3'd2;
-    localparam DRAIN = 3'd3;
-    localparam WAIT = 3'd4;
-    localparam FEED = 3'd5;
-    localparam LOAD = 3'd6;
+    localparam IDLE = 2'd0;
+    localparam FEED = 2'd1;
+    localparam LOAD = 2'd2;
     localparam [2:0] LAST_GROUP = K / 4 - 1;
-    localparam [3:0] GROUPS = K / 4;
+    localparam [6:0] READ_CYCLES = 7'd69;
 
-    reg [2:0]   state;
-    reg         parity;
+    // List reading
+    reg         reading;
+    reg         read_parity;
     reg [1:0]   pending;
-    reg [1:0]   seen;
-    reg [2:0]   drain;
+    reg [3:0]   seen;
+    reg [6:0]   read_time;
+    wire        lists_end;
+
+    // Second key feed
+    reg [1:0]   feed_state;
+    reg         feed_parity;
+    reg [1:0]   finished;
     reg [2:0]   group;
-    reg [3:0]   loaded;
 
-    // Entry pipeline
-    reg         x_valid1;
-    reg [14:0]  x_weight1;
-    reg [4:0]   x_first1;
-    reg [4:0]   x_other1;
-    reg         x_prompt1;
-    reg         y_valid1;
-    reg [14:0]  y_weight1;
-    reg [4:0]   y_first1;
-    reg [4:0]   y_other1;
-    reg         y_prompt1;
+    // Entry pipeline, four lanes, one per list
+    reg [3:0]   entry_valid1;
+    reg [59:0]  weight1;
+    reg [19:0]  first1;
+    reg [19:0]  other1;
+    reg [3:0]   prompt1;
+    reg         parity1;
+    reg         end1;
 
-    reg         x_valid2;
-    reg [14:0]  x_weight2;
-    reg [4:0]   x_first2;
-    reg [4:0]   x_other2;
-    reg         x_prompt2;
-    reg [4:0]   x_first_rank;
-    reg [4:0]   x_other_rank;
-    reg         y_valid2;
-    reg [14:0]  y_weight2;
-    reg [4:0]   y_first2;
-    reg [4:0]   y_other2;
-    reg         y_prompt2;
-    reg [4:0]   y_first_rank;
-    reg [4:0]   y_other_rank;
+    reg [3:0]   entry_valid2;
+    reg [59:0]  weight2;
+    reg [19:0]  first2;
+    reg [19:0]  other2;
+    reg [3:0]   prompt2;
+    reg [19:0]  first_rank2;
+    reg [19:0]  other_rank2;
+    reg         parity2;
+    reg         end2;
 
-    reg [K-1:0] x_from;
-    reg [K-1:0] x_to;
-    reg [K-1:0] y_from;
-    reg [K-1:0] y_to;
-    reg [16:0]  x_plus;
-    reg [16:0]  x_minus;
-    reg [16:0]  y_plus;
-    reg [16:0]  y_minus;
-    reg [16:0]  x_prompt_plus;
-    reg [16:0]  x_prompt_minus;
-    reg [16:0]  y_prompt_plus;
-    reg [16:0]  y_prompt_minus;
+    reg [4*K-1:0] from3;
+    reg [4*K-1:0] to3;
+    reg [67:0]  plus3;
+    reg [67:0]  minus3;
+    reg [67:0]  prompt_plus3;
+    reg [67:0]  prompt_minus3;
+    reg         parity3;
+    reg         end3;
+
+    reg [K-1:0]    touch4;
+    reg [34*K-1:0] pair_weight4;
+    reg [6*K-1:0]  pair_count4;
+    reg [34*K-1:0] pair_prompt4;
+    reg            parity4;
+    reg            end4;
 
     reg [K-1:0]    hit0;
     reg [K-1:0]    hit1;
-    reg [17*K-1:0] delta_weight;
-    reg [3*K-1:0]  delta_count;
-    reg [17*K-1:0] delta_prompt;
+    reg [18*K-1:0] delta_weight;
+    reg [4*K-1:0]  delta_count;
+    reg [18*K-1:0] delta_prompt;
+    reg            parity5;
+    reg            end5;
 
     // Sums, two copies by event parity
     reg [25:0]  weight_copy0 [0:K-1];
@@ -122,195 +120,172 @@ module rnk_reassign (
     genvar c;
     genvar u;
 
-    // Read lists 0 and 1 side by side, then 2 and 3
-    assign start_low = (state == IDLE) && pending[parity];
-    assign start_high = (state == LOW) && (&seen);
+    // Read all four lists side by side. The next event may start as soon as the
+    // last beats are in, because every entry carries its parity.
+    assign start = !reading && pending[read_parity];
+
+    // Hold every read for as long as full lists take (64 entries and the round
+    // trip through the accumulators), so that the latency does not depend on the
+    // list lengths and events leave at the spacing they arrived with.
+    assign lists_end = reading && (&(seen | amb_last)) && read_time == READ_CYCLES;
 
     always @(posedge clk) begin
         if (rst) begin
-            state <= IDLE;
-            parity <= 1'b0;
+            reading <= 1'b0;
+            read_parity <= 1'b0;
             pending <= 2'b00;
-            seen <= 2'b00;
-            drain <= 3'd0;
-            group <= 3'd0;
-            loaded <= 4'd0;
-            sort_start <= 1'b0;
-            sort_parity <= 1'b0;
+            seen <= 4'd0;
+            read_time <= 7'd0;
         end else begin
-            sort_start <= 1'b0;
             if (ranked && !ranked_parity)
                 pending[0] <= 1'b1;
-            else if (start_low && !parity)
+            else if (start && !read_parity)
                 pending[0] <= 1'b0;
             if (ranked && ranked_parity)
                 pending[1] <= 1'b1;
-            else if (start_low && parity)
+            else if (start && read_parity)
                 pending[1] <= 1'b0;
 
-            case (state)
-                IDLE: begin
-                    seen <= 2'b00;
-                    drain <= 3'd0;
-                    group <= 3'd0;
-                    loaded <= 4'd0;
-                    if (start_low)
-                        state <= LOW;
-                end
-                LOW: begin
-                    if (start_high) begin
-                        seen <= 2'b00;
-                        state <= HIGH;
-                    end else begin
-                        if (amb_last[0])
-                            seen[0] <= 1'b1;
-                        if (amb_last[1])
-                            seen[1] <= 1'b1;
-                    end
-                end
-                HIGH: begin
-                    if (&seen) begin
-                        state <= DRAIN;
-                    end else begin
-                        if (amb_last[2])
-                            seen[0] <= 1'b1;
-                        if (amb_last[3])
-                            seen[1] <= 1'b1;
-                    end
-                end
-                DRAIN: begin
-                    drain <= drain + 3'd1;
-                    if (drain == 3'd6)
-                        state <= WAIT;
-                end
-                WAIT: begin
-                    if (sort_free)
-                        state <= FEED;
-                end
-                FEED: begin
-                    group <= group + 3'd1;
-                    if (group == LAST_GROUP)
-                        state <= LOAD;
-                end
-                default: begin
-                    if (loaded == GROUPS) begin
-                        sort_start <= 1'b1;
-                        sort_parity <= parity;
-                        parity <= ~parity;
-                        state <= IDLE;
-                    end
-                end
-            endcase
-
-            if (state != IDLE && key_valid[0])
-                loaded <= loaded + 4'd1;
+            if (start) begin
+                reading <= 1'b1;
+                seen <= 4'd0;
+                read_time <= 7'd0;
+            end else if (lists_end) begin
+                reading <= 1'b0;
+                read_parity <= ~read_parity;
+            end else if (reading) begin
+                seen <= seen | amb_last;
+                if (read_time != READ_CYCLES)
+                    read_time <= read_time + 7'd1;
+            end
         end
     end
 
-    // Take one entry from each list of the pair
+    // Take one entry from each list
     always @(posedge clk) begin
         if (rst) begin
-            x_valid1 <= 1'b0;
-            y_valid1 <= 1'b0;
+            entry_valid1 <= 4'd0;
+            end1 <= 1'b0;
         end else begin
-            x_valid1 <= amb_valid[0] || amb_valid[2];
-            y_valid1 <= amb_valid[1] || amb_valid[3];
+            entry_valid1 <= amb_valid;
+            end1 <= lists_end;
         end
-        if (amb_valid[0]) begin
-            x_weight1 <= amb_data[25:11];
-            x_first1 <= amb_data[10:6];
-            x_other1 <= amb_data[5:1];
-            x_prompt1 <= amb_data[0];
-        end else begin
-            x_weight1 <= amb_data[81:67];
-            x_first1 <= amb_data[66:62];
-            x_other1 <= amb_data[61:57];
-            x_prompt1 <= amb_data[56];
-        end
-        if (amb_valid[1]) begin
-            y_weight1 <= amb_data[53:39];
-            y_first1 <= amb_data[38:34];
-            y_other1 <= amb_data[33:29];
-            y_prompt1 <= amb_data[28];
-        end else begin
-            y_weight1 <= amb_data[109:95];
-            y_first1 <= amb_data[94:90];
-            y_other1 <= amb_data[89:85];
-            y_prompt1 <= amb_data[84];
-        end
+        parity1 <= read_parity;
     end
 
-    // Look up the first sort's ranks
-    assign event_ranks = parity ? ranks1 : ranks0;
-
-    always @(posedge clk) begin
-        if (rst) begin
-            x_valid2 <= 1'b0;
-            y_valid2 <= 1'b0;
-        end else begin
-            x_valid2 <= x_valid1;
-            y_valid2 <= y_valid1;
-        end
-        x_weight2 <= x_weight1;
-        x_first2 <= x_first1;
-        x_other2 <= x_other1;
-        x_prompt2 <= x_prompt1;
-        x_first_rank <= event_ranks[5*x_first1 +: 5];
-        x_other_rank <= event_ranks[5*x_other1 +: 5];
-        y_weight2 <= y_weight1;
-        y_first2 <= y_first1;
-        y_other2 <= y_other1;
-        y_prompt2 <= y_prompt1;
-        y_first_rank <= event_ranks[5*y_first1 +: 5];
-        y_other_rank <= event_ranks[5*y_other1 +: 5];
-    end
-
-    // Decide the moves and decode their candidates
     generate
-        for (c = 0; c < K; c = c + 1) begin : g_decode
+        for (u = 0; u < 4; u = u + 1) begin : g_take
             always @(posedge clk) begin
-                if (rst) begin
-                    x_from[c] <= 1'b0;
-                    x_to[c] <= 1'b0;
-                    y_from[c] <= 1'b0;
-                    y_to[c] <= 1'b0;
-                end else begin
-                    x_from[c] <= x_valid2 && (x_other_rank < x_first_rank) && (x_first2 == c);
-                    x_to[c] <= x_valid2 && (x_other_rank < x_first_rank) && (x_other2 == c);
-                    y_from[c] <= y_valid2 && (y_other_rank < y_first_rank) && (y_first2 == c);
-                    y_to[c] <= y_valid2 && (y_other_rank < y_first_rank) && (y_other2 == c);
-                end
+                weight1[15*u +: 15] <= amb_data[28*u + 11 +: 15];
+                first1[5*u +: 5] <= amb_data[28*u + 6 +: 5];
+                other1[5*u +: 5] <= amb_data[28*u + 1 +: 5];
+                prompt1[u] <= amb_data[28*u];
             end
         end
     endgenerate
 
+    // Look up the first sort's ranks
+    assign event_ranks = parity1 ? ranks1 : ranks0;
+
     always @(posedge clk) begin
-        x_plus <= {2'b00, x_weight2};
-        x_minus <= 17'd0 - {2'b00, x_weight2};
-        y_plus <= {2'b00, y_weight2};
-        y_minus <= 17'd0 - {2'b00, y_weight2};
-        x_prompt_plus <= x_prompt2 ? {2'b00, x_weight2} : 17'd0;
-        x_prompt_minus <= x_prompt2 ? (17'd0 - {2'b00, x_weight2}) : 17'd0;
-        y_prompt_plus <= y_prompt2 ? {2'b00, y_weight2} : 17'd0;
-        y_prompt_minus <= y_prompt2 ? (17'd0 - {2'b00, y_weight2}) : 17'd0;
+        if (rst) begin
+            entry_valid2 <= 4'd0;
+            end2 <= 1'b0;
+        end else begin
+            entry_valid2 <= entry_valid1;
+            end2 <= end1;
+        end
+        parity2 <= parity1;
+        weight2 <= weight1;
+        first2 <= first1;
+        other2 <= other1;
+        prompt2 <= prompt1;
     end
 
-    // Net change of every candidate from both entries
+    generate
+        for (u = 0; u < 4; u = u + 1) begin : g_rank
+            always @(posedge clk) begin
+                first_rank2[5*u +: 5] <= event_ranks[5*first1[5*u +: 5] +: 5];
+                other_rank2[5*u +: 5] <= event_ranks[5*other1[5*u +: 5] +: 5];
+            end
+        end
+    endgenerate
+
+    // Decide the moves and decode their candidates
+    always @(posedge clk) begin
+        if (rst)
+            end3 <= 1'b0;
+        else
+            end3 <= end2;
+        parity3 <= parity2;
+    end
+
+    generate
+        for (u = 0; u < 4; u = u + 1) begin : g_move
+            wire move;
+
+            assign move = entry_valid2[u] && (other_rank2[5*u +: 5] < first_rank2[5*u +: 5]);
+
+            for (c = 0; c < K; c = c + 1) begin : g_decode
+                always @(posedge clk) begin
+                    if (rst) begin
+                        from3[K*u + c] <= 1'b0;
+                        to3[K*u + c] <= 1'b0;
+                    end else begin
+                        from3[K*u + c] <= move && (first2[5*u +: 5] == c);
+                        to3[K*u + c] <= move && (other2[5*u +: 5] == c);
+                    end
+                end
+            end
+
+            always @(posedge clk) begin
+                plus3[17*u +: 17] <= {2'b00, weight2[15*u +: 15]};
+                minus3[17*u +: 17] <= 17'd0 - {2'b00, weight2[15*u +: 15]};
+                prompt_plus3[17*u +: 17] <= prompt2[u] ? {2'b00, weight2[15*u +: 15]} : 17'd0;
+                prompt_minus3[17*u +: 17] <= prompt2[u] ? (17'd0 - {2'b00, weight2[15*u +: 15]}) : 17'd0;
+            end
+        end
+    endgenerate
+
+    // Net change of every candidate, first by lane pairs, then in total
+    always @(posedge clk) begin
+        if (rst) begin
+            end4 <= 1'b0;
+            end5 <= 1'b0;
+        end else begin
+            end4 <= end3;
+            end5 <= end4;
+        end
+        parity4 <= parity3;
+        parity5 <= parity4;
+    end
+
     generate
         for (c = 0; c < K; c = c + 1) begin : g_delta
-            wire [16:0] x_weight_change;
-            wire [16:0] y_weight_change;
-            wire [2:0]  x_count_change;
-            wire [2:0]  y_count_change;
-            wire [16:0] x_prompt_change;
-            wire [16:0] y_prompt_change;
+            wire [16:0] weight_change [0:3];
+            wire [2:0]  count_change [0:3];
+            wire [16:0] prompt_change [0:3];
+            wire [3:0]  lane_hit;
 
-            assign x_weight_change = x_to[c] ? x_plus : (x_from[c] ? x_minus : 17'd0);
-            assign y_weight_change = y_to[c] ? y_plus : (y_from[c] ? y_minus : 17'd0);
-            assign x_count_change = x_to[c] ? 3'd1 : (x_from[c] ? 3'd7 : 3'd0);
-            assign y_count_change = y_to[c] ? 3'd1 : (y_from[c] ? 3'd7 : 3'd0);
-            assign x_prompt_change = x_to[c] ? x_prompt_plus : (x_from[c] ? x_prompt_minus : 17'd0);
-            assign y_prompt_change = y_to[c] ? y_prompt_plus : (y_from[c] ? y_prompt_minus : 17'd0);
+            for (u = 0; u < 4; u = u + 1) begin : g_lane
+                assign lane_hit[u] = to3[K*u + c] || from3[K*u + c];
+                assign weight_change[u] = to3[K*u + c] ? plus3[17*u +: 17] : (from3[K*u + c] ? minus3[17*u +: 17] : 17'd0);
+                assign count_change[u] = to3[K*u + c] ? 3'd1 : (from3[K*u + c] ? 3'd7 : 3'd0);
+                assign prompt_change[u] = to3[K*u + c] ? prompt_plus3[17*u +: 17] : (from3[K*u + c] ? prompt_minus3[17*u +: 17] : 17'd0);
+            end
+
+            always @(posedge clk) begin
+                if (rst)
+                    touch4[c] <= 1'b0;
+                else
+                    touch4[c] <= |lane_hit;
+                pair_weight4[34*c +: 17] <= weight_change[0] + weight_change[1];
+                pair_weight4[34*c + 17 +: 17] <= weight_change[2] + weight_change[3];
+                pair_count4[6*c +: 3] <= count_change[0] + count_change[1];
+                pair_count4[6*c + 3 +: 3] <= count_change[2] + count_change[3];
+                pair_prompt4[34*c +: 17] <= prompt_change[0] + prompt_change[1];
+                pair_prompt4[34*c + 17 +: 17] <= prompt_change[2] + prompt_change[3];
+            end
 
             // Split the hit by parity here to keep the parity off the sum loop
             always @(posedge clk) begin
@@ -318,12 +293,12 @@ module rnk_reassign (
                     hit0[c] <= 1'b0;
                     hit1[c] <= 1'b0;
                 end else begin
-                    hit0[c] <= !parity && (x_to[c] || x_from[c] || y_to[c] || y_from[c]);
-                    hit1[c] <= parity && (x_to[c] || x_from[c] || y_to[c] || y_from[c]);
+                    hit0[c] <= !parity4 && touch4[c];
+                    hit1[c] <= parity4 && touch4[c];
                 end
-                delta_weight[17*c +: 17] <= x_weight_change + y_weight_change;
-                delta_count[3*c +: 3] <= x_count_change + y_count_change;
-                delta_prompt[17*c +: 17] <= x_prompt_change + y_prompt_change;
+                delta_weight[18*c +: 18] <= {pair_weight4[34*c + 16], pair_weight4[34*c +: 17]} + {pair_weight4[34*c + 33], pair_weight4[34*c + 17 +: 17]};
+                delta_count[4*c +: 4] <= {pair_count4[6*c + 2], pair_count4[6*c +: 3]} + {pair_count4[6*c + 5], pair_count4[6*c + 3 +: 3]};
+                delta_prompt[18*c +: 18] <= {pair_prompt4[34*c + 16], pair_prompt4[34*c +: 17]} + {pair_prompt4[34*c + 33], pair_prompt4[34*c + 17 +: 17]};
             end
         end
     endgenerate
@@ -341,10 +316,10 @@ module rnk_reassign (
 
             assign load0 = write_en && !write_parity && write_index == c;
             assign load1 = write_en && write_parity && write_index == c;
-            assign weight_moved0 = weight_copy0[c] + {{9{delta_weight[17*c + 16]}}, delta_weight[17*c +: 17]};
-            assign weight_moved1 = weight_copy1[c] + {{9{delta_weight[17*c + 16]}}, delta_weight[17*c +: 17]};
-            assign count_moved0 = count_copy0[c] + {{9{delta_count[3*c + 2]}}, delta_count[3*c +: 3]};
-            assign count_moved1 = count_copy1[c] + {{9{delta_count[3*c + 2]}}, delta_count[3*c +: 3]};
+            assign weight_moved0 = weight_copy0[c] + {{8{delta_weight[18*c + 17]}}, delta_weight[18*c +: 18]};
+            assign weight_moved1 = weight_copy1[c] + {{8{delta_weight[18*c + 17]}}, delta_weight[18*c +: 18]};
+            assign count_moved0 = count_copy0[c] + {{8{delta_count[4*c + 3]}}, delta_count[4*c +: 4]};
+            assign count_moved1 = count_copy1[c] + {{8{delta_count[4*c + 3]}}, delta_count[4*c +: 4]};
 
             always @(posedge clk) begin
                 if (load0) begin
@@ -374,8 +349,8 @@ module rnk_reassign (
             wire [25:0] prompt_moved0;
             wire [25:0] prompt_moved1;
 
-            assign prompt_moved0 = prompt_copy0 + {{9{delta_prompt[17*c + 16]}}, delta_prompt[17*c +: 17]};
-            assign prompt_moved1 = prompt_copy1 + {{9{delta_prompt[17*c + 16]}}, delta_prompt[17*c +: 17]};
+            assign prompt_moved0 = prompt_copy0 + {{8{delta_prompt[18*c + 17]}}, delta_prompt[18*c +: 18]};
+            assign prompt_moved1 = prompt_copy1 + {{8{delta_prompt[18*c + 17]}}, delta_prompt[18*c +: 18]};
 
             always @(posedge clk) begin
                 if (load0)
@@ -397,9 +372,53 @@ module rnk_reassign (
         end
     endgenerate
 
+    // Feed the second sort once an event's last change is in its sums. The sort
+    // starts with the shift of the last key group, which the sorter takes ahead
+    // of its first step.
+    assign sort_start = (feed_state == LOAD) && key_valid[0] && (key_index[4:2] == LAST_GROUP);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            feed_state <= IDLE;
+            feed_parity <= 1'b0;
+            finished <= 2'b00;
+            group <= 3'd0;
+            sort_parity <= 1'b0;
+        end else begin
+            if (end5 && !parity5)
+                finished[0] <= 1'b1;
+            else if (feed_state == IDLE && sort_free && finished[0] && !feed_parity)
+                finished[0] <= 1'b0;
+            if (end5 && parity5)
+                finished[1] <= 1'b1;
+            else if (feed_state == IDLE && sort_free && finished[1] && feed_parity)
+                finished[1] <= 1'b0;
+
+            case (feed_state)
+                IDLE: begin
+                    group <= 3'd0;
+                    if (sort_free && finished[feed_parity])
+                        feed_state <= FEED;
+                end
+                FEED: begin
+                    group <= group + 3'd1;
+                    if (group == LAST_GROUP)
+                        feed_state <= LOAD;
+                end
+                default: begin
+                    if (sort_start) begin
+                        sort_parity <= feed_parity;
+                        feed_parity <= ~feed_parity;
+                        feed_state <= IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
     // Form the second keys four candidates a cycle
-    assign event_valid = parity ? valid1 : valid0;
-    assign event_weights = (parity ? set1 : set0) ? mult_weight1 : mult_weight0;
+    assign event_valid = feed_parity ? valid1 : valid0;
+    assign event_weights = (feed_parity ? set1 : set0) ? mult_weight1 : mult_weight0;
 
     generate
         for (u = 0; u < 4; u = u + 1) begin : g_key
@@ -417,11 +436,11 @@ module rnk_reassign (
                 for (f = 0; f < K / 4; f = f + 1) begin
                     if ({29'd0, group} == f) begin
 `ifdef SIWA_PROMPT_SUM
-                        source = parity ? prompts1[26*(4*f + u) +: 26] : prompts0[26*(4*f + u) +: 26];
+                        source = feed_parity ? prompts1[26*(4*f + u) +: 26] : prompts0[26*(4*f + u) +: 26];
 `else
-                        source = parity ? weights1[26*(4*f + u) +: 26] : weights0[26*(4*f + u) +: 26];
+                        source = feed_parity ? weights1[26*(4*f + u) +: 26] : weights0[26*(4*f + u) +: 26];
 `endif
-                        count = parity ? counts1[12*(4*f + u) +: 12] : counts0[12*(4*f + u) +: 12];
+                        count = feed_parity ? counts1[12*(4*f + u) +: 12] : counts0[12*(4*f + u) +: 12];
                         flag = event_valid[4*f + u];
                     end
                 end
@@ -432,7 +451,7 @@ module rnk_reassign (
             rnk_key_unit u_key (
                 .clk           (clk),
                 .rst           (rst),
-                .in_valid      (state == FEED),
+                .in_valid      (feed_state == FEED),
                 .in_flag       (flag),
                 .in_index      ({group[2:0], LANE}),
                 .in_sum        (source),

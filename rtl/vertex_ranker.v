@@ -165,8 +165,7 @@ module vertex_ranker (
     wire [5*K-1:0] ranks0;
     wire [5*K-1:0] ranks1;
 
-    wire         amb_start_low;
-    wire         amb_start_high;
+    wire         amb_start;
     reg          second_held;
     wire         second_shift;
     wire [139:0] second_key;
@@ -376,8 +375,7 @@ module vertex_ranker (
         .ranked_parity (ranked_parity),
         .ranks0        (ranks0),
         .ranks1        (ranks1),
-        .start_low     (amb_start_low),
-        .start_high    (amb_start_high),
+        .start         (amb_start),
         .amb_valid     (amb_valid_q),
         .amb_last      (amb_last_q),
         .amb_data      (amb_data_q),
@@ -497,10 +495,10 @@ module vertex_ranker (
             sum1_start <= gather_start;
             sum2_start <= gather_start;
             sum3_start <= gather_start;
-            amb0_start <= amb_start_low;
-            amb1_start <= amb_start_low;
-            amb2_start <= amb_start_high;
-            amb3_start <= amb_start_high;
+            amb0_start <= amb_start;
+            amb1_start <= amb_start;
+            amb2_start <= amb_start;
+            amb3_start <= amb_start;
             vtx_valid <= out_valid;
             vtx_last <= out_last;
         end
