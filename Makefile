@@ -8,6 +8,13 @@ REV ?= base
 THREADS ?= 8
 BUILD ?= build/$(LEVEL)-$(REV)
 
+# Settings that only a level with partitions gives
+PARTITION_LIB_FILES :=
+PARTITION_LEF_FILES :=
+BLACKBOX_MODULES :=
+PRE_PLACE_SCRIPT :=
+SCAN_SPLICE :=
+
 include flow/platform.mk
 include flow/$(LEVEL)/config.mk
 include tools/flow.mk

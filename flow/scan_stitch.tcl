@@ -21,7 +21,7 @@ if {$flop_count < $chain_count} {
     error "scan stitch: $flop_count scan flops for $chain_count chains"
 }
 set flops [lsort -integer -index 1 $flops]
-set splice_at_output [expr {[info exists ::env(SCAN_SPLICE)] && $::env(SCAN_SPLICE)}]
+set splice_at_output [expr {[info exists ::env(SCAN_SPLICE)] && $::env(SCAN_SPLICE) eq "1"}]
 set per_chain [expr {int(ceil(double($flop_count) / $chain_count))}]
 set snake_row [expr {16 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 

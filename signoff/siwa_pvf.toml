@@ -1,4 +1,4 @@
-include = "signoff/siwa_pvf.limits.toml"
+include = ["signoff/siwa_pvf.limits.toml", "signoff/siwa_pvf.power.toml"]
 name = "siwa_pvf-$revision"
 design = "designs/siwa_pvf-$revision.json"
 
@@ -24,15 +24,15 @@ model = ["macros/fakeram7_64x28.v"]
 
 [[macro]]
 name = "sector_acc"
-lef = "build/sector_acc-$revision/abstract/sector_acc.lef"
+lef = "build/siwa_pvf-$revision/abstracts/sector_acc.lef"
 gds = "build/sector_acc-$revision/6_final.gds"
-lib = { slow = "build/sector_acc-$revision/abstract/sector_acc_slow.lib", typical = "build/sector_acc-$revision/abstract/sector_acc_typical.lib", fast = "build/sector_acc-$revision/abstract/sector_acc_fast.lib" }
+lib = { slow = "build/siwa_pvf-$revision/abstracts/sector_acc.slow.lib", typical = "build/siwa_pvf-$revision/abstracts/sector_acc.typical.lib", fast = "build/siwa_pvf-$revision/abstracts/sector_acc.fast.lib" }
 
 [[macro]]
 name = "vertex_ranker"
-lef = "build/vertex_ranker-$revision/abstract/vertex_ranker.lef"
+lef = "build/siwa_pvf-$revision/abstracts/vertex_ranker.lef"
 gds = "build/vertex_ranker-$revision/6_final.gds"
-lib = { slow = "build/vertex_ranker-$revision/abstract/vertex_ranker_slow.lib", typical = "build/vertex_ranker-$revision/abstract/vertex_ranker_typical.lib", fast = "build/vertex_ranker-$revision/abstract/vertex_ranker_fast.lib" }
+lib = { slow = "build/siwa_pvf-$revision/abstracts/vertex_ranker.slow.lib", typical = "build/siwa_pvf-$revision/abstracts/vertex_ranker.typical.lib", fast = "build/siwa_pvf-$revision/abstracts/vertex_ranker.fast.lib" }
 
 [[mode]]
 name = "func"
