@@ -132,3 +132,8 @@ run:
 
 clean:
 	rm -rf $(BUILD)
+
+# Continuous integration: the README's test command
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -22,6 +22,25 @@ model = ["macros/fakeram7_128x64.v"]
 name = "fakeram7_64x28"
 model = ["macros/fakeram7_64x28.v"]
 
+# Partition port budgets, from the split of each crossing between the driving
+# partition (30%), the channel (20%) and the receiving partition (50%), with a
+# 40 ps minimum delay so that each side pads its own hold
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [-0.040, 0.390]
+output_ns = [-0.040, 0.546]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [-0.040, 2.500]
+output_ns = [-0.040, 3.500]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vertex_ranker.func.sdc"]
