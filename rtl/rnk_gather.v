@@ -7,6 +7,7 @@ module rnk_gather (
     input  wire                      rst,
     input  wire [3:0]                sum_ready,
     input  wire                      sum_valid,
+    input  wire                      sum_last,
     input  wire [231:0]              sum_data,
     input  wire [1:0]                sums_held,
     input  wire [`SIWA_K-1:0]        valid0,
@@ -44,6 +45,7 @@ module rnk_gather (
 
     reg [1:0]   state;
     reg [4:0]   word_index;
+    reg         receiving;
     reg [5:0]   loaded;
     reg [2:0]   group;
 
@@ -81,7 +83,7 @@ module rnk_gather (
         if (rst)
             stage_valid <= 1'b0;
         else
-            stage_valid <= sum_valid && state == LOAD;
+            stage_valid <= sum_valid && receiving;
         index1 <= word_index;
         weight01 <= {1'b0, sum_data[57:34]} + {1'b0, sum_data[115:92]};
         weight23 <= {1'b0, sum_data[173:150]} + {1'b0, sum_data[231:208]};
@@ -142,6 +144,7 @@ module rnk_gather (
             state <= IDLE;
             parity <= 1'b0;
             word_index <= 5'd0;
+            receiving <= 1'b0;
             loaded <= 6'd0;
             group <= 3'd0;
             sort_start <= 1'b0;
@@ -155,12 +158,18 @@ module rnk_gather (
                     word_index <= 5'd0;
                     loaded <= 6'd0;
                     group <= 3'd0;
-                    if (start)
+                    if (start) begin
                         state <= LOAD;
+                        receiving <= 1'b1;
+                    end
                 end
                 LOAD: begin
                     if (sum_valid)
                         word_index <= word_index + 5'd1;
+
+                    // Take no word after the accumulators' last one
+                    if (sum_valid && sum_last)
+                        receiving <= 1'b0;
                     if (key_valid) begin
                         loaded <= loaded + 6'd1;
                         if (loaded == LAST_KEY) begin

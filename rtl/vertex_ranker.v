@@ -308,6 +308,7 @@ module vertex_ranker (
         .rst           (rst),
         .sum_ready     (sum_ready_q),
         .sum_valid     (&sum_valid_q),
+        .sum_last      (&sum_last_q),
         .sum_data      (sum_data_q),
         .sums_held     (sums_held),
         .valid0        (valid0),
