@@ -137,3 +137,15 @@ clean:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Draw a layout picture of the latest stage with the open OpenROAD
+IMAGE_STAGE ?= placed
+IMAGE_FILE ?= $(abspath $(BUILD))/images/$(LEVEL)-$(REV)-$(IMAGE_STAGE).png
+.PHONY: image
+image:
+	IMAGE_STAGE=$(IMAGE_STAGE) IMAGE_FILE=$(IMAGE_FILE) QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/image.tcl 2>&1 | tail -3
+	@test -s $(IMAGE_FILE)
+
+# Netlist verification
+include flow/verify.mk
