@@ -1,0 +1,35 @@
+Run table
+=========
+
+Each row is one run that reached a stage at one level and revision. WNS and TNS
+are setup figures at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the
+SRAMs and 25 ps of uncertainty, in ps; a positive WNS column gives the worst
+slack. Hold is the worst hold slack in ps. Overflow and DRC count are the global
+router's overflow and the detailed router's violations. Area is the standard-cell
+area in um2 (taps left out). Utilization counts cells, taps and macros over the
+core. Records of the runs that decided something are in the files next to this
+one.
+
+===  ===================  =====  =========  ===========  =====  ====  ========  =====  ======  ======  ====  ======  ========
+No.  Level                Rev.   Commit     Stage        WNS    TNS   Hold      Over-  DRC     Cells   Util.  SLVT    Area
+                                                                                flow                   (%)    (%)
+===  ===================  =====  =========  ===========  =====  ====  ========  =====  ======  ======  ====  ======  ========
+1    sector_acc           base   18d19d7    synthesis    n/a    n/a   n/a       n/a    n/a     31,643  n/a   n/a     n/a
+1    sector_acc           final  18d19d7    synthesis    n/a    n/a   n/a       n/a    n/a     37,017  n/a   n/a     n/a
+1    vertex_ranker        base   18d19d7    synthesis    n/a    n/a   n/a       n/a    n/a     86,317  n/a   n/a     n/a
+1    vertex_ranker        final  18d19d7    synthesis    n/a    n/a   n/a       n/a    n/a     108,892 n/a   n/a     n/a
+1    siwa_pvf             base   2b7c043    synthesis    n/a    n/a   n/a       n/a    n/a     2,631   n/a   n/a     n/a
+3    sector_acc           base   18d19d7    placement    +72.2  0     -30.2     n/a    n/a     35,159  54.6  5.0     5,832
+3    sector_acc           final  18d19d7    placement    +55.3  0     -31.8     n/a    n/a     40,619  59.9  6.2     6,771
+3    vertex_ranker        base   18d19d7    placement    +28.4  0     -31.5     n/a    n/a     93,394  44.7  13.5    14,717
+3    vertex_ranker        final  18d19d7    placement    +24.1  0     -31.5     n/a    n/a     120,204 56.2  15.0    18,532
+3    siwa_pvf             base   2b7c043    placement    +53.8  0     +11.0     n/a    n/a     4,260   8.7   0.7     685
+3    siwa_pvf             final  2b7c043    placement    +112.8 0     +11.0     n/a    n/a     4,368   9.0   2.0     713
+===  ===================  =====  =========  ===========  =====  ====  ========  =====  ======  ======  ====  ======  ========
+
+Hold before the clock tree is not repaired, so the negative hold figures of the
+partition rows are expected; their -30 to -32 ps come from the -40 ps
+minimum-delay port budgets. The top's hold is at the slow corner; at the fast
+corner it reads -0.3 ps (base) and -0.5 ps (final) at the bx0, rst_n and trk3
+pin registers. The top's utilization counts the rows of the strip and the north
+rows only.
