@@ -43,11 +43,16 @@ export REPORTS_DIR := $(BUILD)/reports
 export LOG_DIR := $(BUILD)/logs
 export LEVEL_FLOOR_PLAN := flow/$(LEVEL)/floorplan.tcl
 
-.PHONY: synth floorplan scan place check constraints abstract abstracts run clean FORCE
+.PHONY: synth floorplan scan place cts global_route detail_route finish gds check constraints abstract abstracts run clean FORCE
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 scan: $(BUILD)/scan.odb
 place: $(BUILD)/placed.odb
+cts: $(BUILD)/4_cts.odb
+global_route: $(BUILD)/5_1_grt.odb
+detail_route: $(BUILD)/5_2_route.odb
+finish: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 
 # Record the content of a stage's inputs, and touch the record only when it changes,
 # so that a stage is redone for new content and never for a new date alone.
@@ -85,6 +90,68 @@ $(BUILD)/scan.odb: $(BUILD)/scan.sha
 $(BUILD)/placed.odb: $(BUILD)/place.sha
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(LOG_DIR)/place.log
 
+# Stages after placement, timed at both corners
+TYPICAL_CORNER_LIBS := $(subst _SS_,_TT_,$(SLOW_CORNER_LIBS))
+export SLOW_LIB_FILES := $(SLOW_CORNER_LIBS)
+export FAST_LIB_FILES := $(FAST_CORNER_LIBS)
+
+# Clock tree: LVT buffers with M5 wire values, and a bound on skew in ps
+export CLOCK_WIRE_LAYER := M5
+export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW := 30
+
+# Repair margins in ps. The hold margin covers the 4 to 6 ps by which hold inside a block
+# reads worse in flat timing at the level above.
+export SETUP_MARGIN := 10
+export HOLD_MARGIN := 6
+
+# Routing, fill and extraction
+export ROUTING_LAYER_ADJUSTMENTS := M2 0.25 M3 0.15 M4 0.1 M5 0.1 M6 0.1
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+export FILL_CELLS := $(foreach vt,L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# GDS merge: cell layouts from the platform, macros without one kept as black boxes
+LAYER_TECH_FILE := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+BLACKBOX_MACROS := $(MACROS)
+
+BACKEND_FILES := flow/corners.tcl $(COMMON_LAYOUT_FILES)
+STAGE_TIME = /usr/bin/time -f '%e s, %M kB' -o $(REPORTS_DIR)/$(1).time
+
+$(BUILD)/cts.sha: FORCE $(BUILD)/placed.odb
+	$(call content_stamp,$(BUILD)/placed.odb flow/cts.tcl $(BACKEND_FILES),$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN))
+
+$(BUILD)/grt.sha: FORCE $(BUILD)/4_cts.odb
+	$(call content_stamp,$(BUILD)/4_cts.odb flow/global_route.tcl $(BACKEND_FILES),$(ROUTING_LAYER_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN))
+
+$(BUILD)/route.sha: FORCE $(BUILD)/5_1_grt.odb
+	$(call content_stamp,$(BUILD)/5_1_grt.odb $(BUILD)/5_1_grt.guide flow/detail_route.tcl $(BACKEND_FILES),)
+
+$(BUILD)/final.sha: FORCE $(BUILD)/5_2_route.odb
+	$(call content_stamp,$(BUILD)/5_2_route.odb flow/finish.tcl $(BACKEND_FILES),$(FILL_CELLS))
+
+$(BUILD)/gds.sha: FORCE $(BUILD)/6_final.odb
+	$(call content_stamp,$(BUILD)/6_final.def flow/merge_gds.py $(LAYER_TECH_FILE) $(CELL_GDS_FILES),$(BLACKBOX_MACROS))
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.sha
+	$(call STAGE_TIME,cts) $(LAYOUT) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/cts.log
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/grt.sha
+	$(call STAGE_TIME,5_1_grt) $(LAYOUT) flow/global_route.tcl 2>&1 | tee $(LOG_DIR)/global_route.log
+
+$(BUILD)/5_2_route.odb: $(BUILD)/route.sha
+	$(call STAGE_TIME,5_2_route) $(LAYOUT) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/detail_route.log
+
+$(BUILD)/6_final.odb: $(BUILD)/final.sha
+	$(call STAGE_TIME,6_final) $(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/finish.log
+
+$(BUILD)/6_final.gds: $(BUILD)/gds.sha
+	$(call STAGE_TIME,gds) klayout -zz -rd def_file=$(BUILD)/6_final.def -rd out_file=$@ \
+		-rd tech_file=$(LAYER_TECH_FILE) -rd lef_files="$(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES)" \
+		-rd gds_files="$(CELL_GDS_FILES)" -rd blackboxes="$(BLACKBOX_MACROS)" \
+		-r flow/merge_gds.py 2>&1 | tee $(LOG_DIR)/gds.log
+
 # Hold the placed design to the floorplan and scan targets
 check: $(BUILD)/placed.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --lef $(SC_LEF_FILES) $(MACRO_LEF_FILES) \
@@ -100,14 +167,16 @@ constraints: $(BUILD)/placed.odb
 	done
 
 # Write this level's abstract for the level above: a LEF and a timing view of each corner,
-# each corner in a session of its own, from the latest database that the level has
+# each corner in a session of its own, from the latest database that the level has, the
+# routed one first
 ABSTRACT_DIR ?= $(BUILD)/abstract
-ABSTRACT_STAGES ?= routed placed
-ABSTRACT_VIEWS := lef slow fast
+ABSTRACT_STAGES ?= 6_final placed
+ABSTRACT_VIEWS := lef slow fast typical
 ABSTRACT_STAGE = $(firstword $(foreach stage,$(ABSTRACT_STAGES),$(if $(wildcard $(BUILD)/$(stage).odb),$(stage))))
 LIB_FILES_lef := $(SLOW_CORNER_LIBS)
 LIB_FILES_slow := $(SLOW_CORNER_LIBS)
 LIB_FILES_fast := $(FAST_CORNER_LIBS)
+LIB_FILES_typical := $(TYPICAL_CORNER_LIBS)
 abstract: $(foreach view,$(ABSTRACT_VIEWS),abstract-$(view))
 abstract-%:
 	@if [ -z "$(ABSTRACT_STAGE)" ]; then echo "abstract: no $(ABSTRACT_STAGES) database in $(BUILD)" >&2; exit 1; fi
