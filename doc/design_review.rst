@@ -10,8 +10,9 @@ the fix column says, and the plan (``doc/plan.rst``) and the interface
 specification (``doc/interface.rst``) state the result.
 
 Rows 1 to 12 come from the first review and rows 13 to 17 from the second.
-Testbench runs are named ``test=NAME``. Flow checks are named by what they
-run, because their run records do not exist yet.
+Testbench runs are named ``test=NAME``, and every one of them passes in both
+revisions. Flow checks are named by what they run, and the run records in
+``runs/`` give their results.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +51,8 @@ run, because their run records do not exist yet.
        last vertex word, its latency is 874 cycles against 832.
      - serious
      - The ranker keeps two copies, by event parity, of the candidate sums
-       and of the first sort's ranks. The worst case is then 758 cycles.
+       and of the first sort's ranks. The worst case measures 698 cycles
+       (run 2).
      - ``test=latency`` on exactly this pair, and the same pair inside
        ``test=workload``.
    * - 4
@@ -70,11 +72,12 @@ run, because their run records do not exist yet.
        accumulator holds the final revision at 64.7% before layout growth
        and 68 to 75% after it, against 62%.
      - serious
-     - The cores are sized from the final revision's cells with 15% for
-       scan, clock tree and repair: about 172 x 120 um and 75 x 252 um, in a
-       die of about 460 x 295 um.
+     - The cores are sized from the final revision's synthesized area with
+       25% for scan, clock tree and repair: 148.554 x 120.15 um and
+       130.626 x 254.07 um, in a die of 449.334 x 285.39 um.
      - Placement and routing of the final revision on the frozen outlines,
-       with the floorplan check script.
+       with the floorplan check script. The final revision placed at 59.9% and
+       56.2% (run 3).
    * - 6
      - ``bx0`` at cycle 1,000 falls between stream 0's header of an event
        (995) and stream 3's (1,010), so the event runs with two sets of
@@ -118,10 +121,11 @@ run, because their run records do not exist yet.
        50 um apart, the top's drop alone reaches 1.9 to 3.9%, against a 2.0%
        share.
      - moderate
-     - The drop is shared as 2.5% at the top and 0.5% in each partition,
-       with feed points across each pad at 40 um or less for each rail. On
-       the larger outline the SRAMs draw about 2.0 W/mm2, and the scaled
-       estimate is 1.0 to 2.2%.
+     - The drop is shared as 2.5% at the top and 0.5% in each partition.
+       The bumps are modelled as a checkerboard on a 20 um step, 40 um apart
+       along each axis for each rail, each feeding the M9 straps of its rail
+       under its pad. On the final outline the SRAMs draw about 2.35 W/mm2,
+       and the scaled estimate is 1.2 to 2.5%.
      - Sign-off's IR-drop check at every level.
    * - 11
      - A flop-to-flop path across a 12 um channel has about 20 ps of hold
@@ -129,10 +133,11 @@ run, because their run records do not exist yet.
        by 23 to 40 ps in clock latency. Rows in such a channel get no taps
        from the stock step.
      - moderate
-     - Ports that face another partition get a minimum-delay budget of about
-       40 ps in each partition's constraints. Top cells in a channel get the
-       project's own taps, and the top keeps rows along the north edge for
-       the clock root and the north pin registers.
+     - Every partition port gets a minimum-delay budget of −40 ps in the
+       partition's constraints, so each side keeps 40 ps of hold margin of
+       its own. The rows in the channels are removed, so no top cell lands
+       there and no taps are needed, and the top keeps rows along the north
+       edge for the clock root and the north pin registers.
      - The flat-timing script's hold report across partitions at the fast
        corner, before and after the top's clock tree, and sign-off's
        placement check at the top.
@@ -168,8 +173,8 @@ run, because their run records do not exist yet.
      - serious
      - Every partition port has its final width in both revisions, and the
        base revision sends zero.
-     - Comparison of the pin and macro placements of both revisions, by the
-       floorplan check script on both placed databases.
+     - Comparison of the pin and macro placements of both revisions on both
+       placed databases, by ``scripts/compare_revisions.py``.
    * - 16
      - A stream without tracks has no defined end of event on its
        association output.

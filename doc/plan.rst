@@ -17,10 +17,9 @@ This document is the specification of the implementation, with its floorplan
 and clocking. What is seen at the ports of the top level and of both
 partitions is specified in the interface specification (``doc/interface.rst``),
 and this document refers to it for every word layout and protocol rule.
-Where a figure here rests on an estimate (cell counts before synthesis,
-outlines before placement, latency before the testbench measures it, timing
-on the typical-only SRAM views), it says so, and the run that measures it
-replaces it.
+A measured figure names the run that measured it, and the run records are in
+``runs/``. Where a figure still rests on an estimate (the static IR drop, the
+SRAMs' power, and timing on the typical-only SRAM views), it says so.
 
 Levels and names
 ----------------
@@ -51,9 +50,10 @@ files and the flow folders. Accumulator ``u_accN`` serves track stream N and
 association stream N.
 
 K is set by the define ``SIWA_K`` in ``rtl/siwa_config.vh``. It must be a
-multiple of 4 from 8 to 32, and the design is planned, sized and timed at
-K = 32. At K = 8 the design is about a third smaller, which you can use if
-trial synthesis ever exceeds what sign-off can take in one level.
+multiple of 4 from 8 to 32, and the design is sized and timed at K = 32, which
+was kept after the first synthesis (run 1). Every smaller K moves the cell
+count further below the statement of work's estimate, because the association
+unit, the per-candidate sums, the best-K chain and both sorters scale with K.
 
 The two revisions differ only in the prompt sum, which is described in
 `Revisions`_. You build the base revision by default and the final revision
@@ -65,97 +65,102 @@ Pipeline and latency
 Every stage starts an event as soon as its input for that event is complete,
 so the schedule follows the data and not the slot. Cycles are counted from the
 edge at which the event's last word is sampled, that is, the latest of the
-four streams' ``last`` words. The figures are the plan's estimates at K = 32.
-The testbench's latency run (``test=latency``) measures the real figure.
+four streams' ``last`` words. The table gives each stage as built at K = 32.
 
-=====  ======================  ==============================================  ===========
+=====  ======================  ==============================================  ====================
 Stage  Unit                    Work                                            Cycles
-=====  ======================  ==============================================  ===========
-1      top                     pin registers, configuration words taken out    3
-                               of stream 0, tagging, fan-out
-2      accumulator             weight and z bin, histogram read-modify-write   8 to drain
-3      ranker                  readout of the four histograms, 8 bins (1,024   128 + 10
-                               bits) per cycle, clear behind the read
-4      ranker                  four-way bin sum, peak test, best-K insertion   6
-5      ranker to accumulators  candidate broadcast, four candidates per cycle  8 + 4
-6      accumulator             track buffer read back two tracks per cycle,    256 + 8
+=====  ======================  ==============================================  ====================
+1      top                     pin registers, configuration words taken out    3 (4 to ``u_acc1``
+                               of stream 0, tagging, fan-out                   and ``u_acc2``)
+2      accumulator             weight and z bin, histogram read-modify-write   about 10 to drain
+3      ranker                  readout of the four histograms, 8 bins (1,024   128, starting about
+                               bits) per cycle, clear behind the read          16 after the last
+                                                                               word
+4      ranker                  four-way bin sum, peak test, best-K insertion   list complete about
+                               through two chain cells per cycle               20 after the readout
+5      ranker to accumulators  candidate broadcast, four candidates per cycle  8
+6      accumulator             track buffer read back two tracks per cycle,    256 + about 12
                                window test, per-candidate sums, ambiguous
                                list
-7      accumulators to ranker  per-candidate sums, one candidate per cycle     32 + 4
+7      accumulators to ranker  per-candidate sums, one candidate per cycle     32 + about 12
                                from each accumulator
-8      ranker                  multiplicity weight, first sort                 40
-9      ranker                  reassignment, two ambiguous entries per cycle   128 + 4
-10     ranker                  second sort                                     40
-11     ranker to top           eight vertex words, output registers            8 + 3
-\      \                       total for a lone event                          690
-=====  ======================  ==============================================  ===========
+8      ranker                  multiplicity weight, first sort, rank write     about 33, ranks 9
+                                                                               later
+9      ranker                  reassignment, four lists side by side, one      70, whatever the
+                               entry of each per cycle                         lists hold
+10     ranker                  second sort's key load, second sort             18 + 33
+11     ranker to top           eight vertex words, output registers            8 + 4
+=====  ======================  ==============================================  ====================
 
-The limit is 832 cycles from an event's last word to its last vertex word.
+The top's output registers take 1 cycle (2 for ``asc1`` and ``asc2``). The
+limit is 832 cycles from an event's last word to its last vertex word.
 
 Throughput
 ~~~~~~~~~~
 
-No unit is busy for more than 266 cycles of any event. The busiest is the
-association unit, whose 264 cycles of stage 6 are followed by the cycles of
-its start handshake. A stream itself needs at most 513 cycles per event (the
-header and 512 tracks), which leaves 63 cycles of a full slot for
-configuration words on stream 0. Every resource that an event holds for
-longer than one stage (histogram sets, track-buffer sides, ambiguous lists,
-and the ranker's parity copies below) exists twice and alternates by event.
-One event per 576 cycles is therefore sustained. The testbench's workload run
-(``test=workload``) measures the cycles per event, which the limits hold to
-576.
+The busiest unit is the association unit, whose stage 6 took 268 cycles of a
+full event in run 2, followed by the cycles of its start handshake. A stream
+itself needs at most 513 cycles per event (the header and 512 tracks), which
+leaves 63 cycles of a full slot for configuration words on stream 0. Every
+resource that an event holds for longer than one stage (histogram sets,
+track-buffer sides, ambiguous lists, and the ranker's parity copies below)
+exists twice and alternates by event. The testbench's workload run
+(``test=workload``) measured 576 cycles per event in run 2, one event per slot.
 
 The worst case
 ~~~~~~~~~~~~~~
 
-The longest latency belongs to a pair of events. Event A is full (512 tracks
-on every stream) and its last word ends its slot. Event B has 64 tracks per
-stream, every one ambiguous, and its last word comes early in the next slot,
-about 65 cycles after A's. B is short, so its own stages are quick, but it
-waits behind A at stages 3, 5, 6 and 9. The table counts cycles from A's last
-word, and a stage that waits for A starts one cycle after A frees it.
+The longest latency belongs to a pair of events, which the testbench's latency
+run (``test=latency``) sends. Event E1 is full (512 tracks on every stream) and
+its last word ends its slot. Event E2 has 64 tracks per stream, every one
+ambiguous, and its last word comes early in the next slot. The table gives the
+edges of run 2 (commit 8424b79), with E1's last word at edge 774 and E2's at
+840.
 
-=====  ==================  ==================  ===================================
-Stage  Event A             Event B             B waits for
-=====  ==================  ==================  ===================================
-1      0 to 3              65 to 68
-2      3 to 11             68 to 76
-3      11 to 149           150 to 288          A's readout
-4      149 to 155          288 to 294
-5      155 to 167          432 to 444          the accumulators' candidate table
-6      167 to 431          468 to 508          A's per-candidate sums to leave
-7      431 to 467          508 to 544
-8      467 to 507          544 to 584
-9      507 to 639          640 to 772          A's reassignment
-10     639 to 679          772 to 812
-11     679 to 690          812 to 823
-=====  ==================  ==================  ===================================
+=======================================  ==============  ==============  ========================================
+Stage                                    E1              E2              E2 waits for
+=======================================  ==============  ==============  ========================================
+readout, start to last group             790 to 929      949 to 1088     E1's readout and best-K list
+best-K list complete                     949             1108
+broadcast                                950 to 957      1224 to 1231    E1's association to free the candidate
+                                                                         tables
+association, start to done               961 to 1229     1269 to 1313    E1's per-candidate sums to be read
+gather, sum start to first sort start    1232 to 1276    1318 to 1362
+first sort                               1276 to 1309    1362 to 1395
+ranks written                            1318            1404
+reassignment                             1319 to 1389    1405 to 1475
+second sort's key load                   1389 to 1407    1475 to 1493
+second sort                              1407 to 1440    1493 to 1526
+last vertex word at the pin              1452            1538
+latency                                  678             698
+=======================================  ==============  ==============  ========================================
 
-B's last vertex word leaves at 823, a latency of 823 − 65 = 758 cycles
-against 832. The table shows an accumulator with one candidate table and one
-set of per-candidate sums, so that B waits at stages 5 and 6. Those waits end
-well before 640 and are hidden behind the wait at stage 9, so a second copy
-in the accumulator would not shorten B's latency.
+A lone full event takes 678 cycles and the worst pair 698, against 832. What
+limits the pair is the accumulator's single set of per-candidate sums. E2's
+association waits about 40 cycles for E1's sums to be read by the gather.
+After that E2 waits for nothing, because reassignment lasts a fixed 70 cycles
+and E1's has ended before E2's ranks are written.
 
 The figure holds only because the ranker keeps two copies, selected by event
-parity, of everything that B writes while A still needs it:
+parity, of everything that E2 writes while E1 still needs it:
 
-- The candidate sums, which B's gather writes at 544 to 584 while A's
-  reassignment, second sort and vertex words still use A's.
-- The first sort's ranks, which B's first sort writes while A's reassignment
-  reads A's.
-- Each candidate's bin and valid bit, which B's best-K list delivers at about
-  293 while A's vertex words (679 to 690) still carry A's bins.
+- The candidate sums, which E2's gather writes at 1318 to 1362 while E1's
+  reassignment, second sort and vertex words still use E1's.
+- The first sort's ranks. In the pair above E2 writes them at 1404, after
+  E1's reassignment has ended at 1389, but an E2 with fewer tracks finishes
+  its association and gather sooner and would overwrite E1's ranks during
+  E1's reassignment.
+- Each candidate's bin and valid bit, which E2's best-K list delivers at 1108
+  while E1's vertex words (up to 1452) still carry E1's bins.
 
 Each copy is held until the last vertex word of its event. An event that
 finds its parity's copy still held waits at that point.
 
-With one copy of the candidates' bins, B would have to wait at the broadcast
-until A's last vertex word. B's last vertex word would then leave at about
-1,001, a latency of 936 cycles. With one copy of the sums and ranks, B's
-gather would wait for A's last vertex word and its latency would also exceed
-832.
+With one copy of the candidates' bins, E2 would have to wait at the broadcast
+until E1's last vertex word, and by the measured stage times its latency would
+be about 890 cycles. With one copy of the sums, E2's gather would wait for
+E1's last vertex word instead of starting at 1318, which puts its latency at
+about 832, with no margin.
 
 Units
 -----
@@ -229,10 +234,11 @@ Bin summer and peaks
   count as zero.
 
 Best-K list
-  Peaks are inserted into a list of K entries ordered by sum, the lower bin
-  first on a tie. The list index is the candidate index. When the readout
-  ends, the list's bins and valid bits are copied to the broadcast register
-  set of the event's parity.
+  Peaks are inserted into a chain of K cells ordered by sum, the lower bin
+  first on a tie, and a peak moves through two cells per cycle. The list index
+  is the candidate index. The list is complete about 20 cycles after the
+  readout, and its bins and valid bits are then copied to the broadcast
+  register set of the event's parity.
 
 Broadcast
   Sends the candidates of the broadcast set to all four accumulators, four
@@ -253,15 +259,19 @@ Sorts
   sorter idles between events and sits behind a clock gate.
 
 Reassignment
-  Reads the four ambiguous lists, two entries per cycle (accumulators 0 and
-  1 side by side, then 2 and 3). For an entry whose other candidate is ranked
+  Starts the cycle after the event's ranks are written and reads the four
+  ambiguous lists side by side, one entry of each per cycle. Every read is
+  held for as long as full lists take, so reassignment lasts a fixed 70
+  cycles and an event's vertex words do not move with its number of
+  ambiguous tracks. For an entry whose other candidate is ranked
   higher in the first sort, it subtracts the weight, the count and, for a
   prompt track, the prompt weight from the first candidate and adds them to
   the other. The sums are registers with their own 26-bit subtract-add, and
   the loop from a sum register through the forwarding select back to itself
   must close in one cycle. This is the second critical loop. The order of the
   entries does not matter, because the ranks come from the first sort and no
-  sum saturates.
+  sum saturates. A state machine of its own then loads the second sort's keys,
+  four candidates per cycle, in 18 cycles.
 
 Output
   Sends the first eight candidates of the second sort as vertex words, and
@@ -273,13 +283,15 @@ Top
 
 Pin registers
   Every top pin is registered close to its pad, except ``clk``, ``scan_en``
-  and the scan data pins.
+  and the scan data pins. The pin registers have no reset, because the
+  accept window qualifies every word that they pass on.
 
 Alignment and tags
   Takes configuration and reserved words out of stream 0, ignores track words
-  outside events, tags each event with the active
-  settings set at its first header on any stream, and writes that set into
-  the header that each accumulator receives. ``bx0`` passes through a
+  outside events, tags each event with the active settings set at its first
+  header on any stream, and writes that set into the header that each
+  accumulator receives. The tag table has one entry, because the headers of
+  the next event follow every header of the current one. ``bx0`` passes through a
   pipeline as deep as the streams', so a header and ``bx0`` that meet at the
   pins also meet at the tagging logic.
 
@@ -296,11 +308,13 @@ Reset pipeline
 Fan-out
   Sends each stream to its accumulator through pipeline registers in the
   south strip. The far pair (``u_acc1`` and ``u_acc2``) is reached over the
-  near pair on M7.
+  near pair on M7 and gets one more register stage each way.
 
 Output registers
   Register the four association streams and the vertex stream in front of
-  their pins.
+  their pins. They have no reset and follow the partitions, whose own reset
+  already clears the streams. A reset of their own could drop words from the
+  middle of an event that a partition still sends.
 
 The top also stitches the scan chains between partitions.
 
@@ -322,8 +336,8 @@ Ambiguous list     ``fakeram7_64x28``        ``siwa_amb_ram``        2          
                    (single-port)
 =================  ========================  ======================  ============  ===================  ==========
 
-That is 14 macros and 3,867.3 um2 (3,868 um2 in the sizing below) per
-accumulator, and 56 macros in the design. The ranker and the top have none.
+That is 14 macros and 3,867.3 um2 per accumulator, and 56 macros in the
+design. The ranker and the top have none.
 Every pin of these macros is on the left edge in M4.
 
 The macros' Liberty is typical only (0.7 V, 25 C). Their timing is taken with
@@ -345,16 +359,44 @@ shift    ``shift_clk``    5 ns       ``scan_en`` at 1, only the scan shift paths
 
 Both modes take a setup uncertainty of 25 ps and a hold uncertainty of 8 ps,
 with 5% OCV. Setup is timed at SS, 0.63 V, 100 C. Hold is timed at SS and at
-FF (0.77 V, 0 C).
+FF (0.77 V, 0 C). The memories' clock pins get 50 ps more hold uncertainty in
+the flow (58 ps in all).
+
+Clock tree
+~~~~~~~~~~
+
+Each partition's tree is built from LVT buffers (``BUFx4``, ``BUFx8`` and
+``BUFx12``, with a ``BUFx12`` at the root) on clock wires estimated on M5, with
+a skew bound of 30 ps. The SRAM clock pins stay on the tree, which balances
+them with the registers. Taken off it and hung on the register tree
+afterwards, they arrived 100 to 200 ps late.
+
+The insertion delays below were measured after routing the base revision with
+the flow of commit 11772e0, which no run record covers yet.
+
+=================  ======  ====================  =========
+Level              Corner  Insertion (ps)        Skew (ps)
+=================  ======  ====================  =========
+``sector_acc``     slow    178 to 221            43
+``sector_acc``     fast    103 to 134            30
+``vertex_ranker``  slow    239 to 288            49
+``vertex_ranker``  fast    140 to 173            33
+=================  ======  ====================  =========
+
+The skew in the table holds the difference between the early and late OCV
+derates, without pessimism removal, which is why it exceeds the bound at the
+slow corner. The ranker's tree is about 60 ps (slow) and 40 ps (fast) deeper
+than the accumulator's, and the top's tree must take up that difference at
+the partitions' clock pins.
 
 Scan
 ~~~~
 
-Every flop is a scan flop on one of eight chains. Each partition has eight chain segments (``scan_in[7:0]`` and
-``scan_out[7:0]``). Top chain i enters at ``scan_in[i]``, passes segment i of
-every partition and a share of the top's own flops, and leaves at
-``scan_out[i]``. The order of the partitions along a chain follows their
-placement, to keep the stitching short.
+Every flop is a scan flop on one of eight chains. Each partition has eight
+chain segments (``scan_in[7:0]`` and ``scan_out[7:0]``). Top chain i enters at
+``scan_in[i]``, passes segment i of ``u_acc0``, ``u_acc1``, ``u_ranker``,
+``u_acc2`` and ``u_acc3`` in that order, which follows their placement, then a
+share of the top's own flops, and leaves at ``scan_out[i]``.
 
 ``scan_en`` is a buffered tree from its pin to every scan flop and clock gate,
 and it is never registered. A registered enable would be loaded with a chain
@@ -371,99 +413,128 @@ The die
 
 ::
 
-                 north: clk rst_n bx0 scan_en scan_in scan_out
-   +--------------------------------------------------------------+
-   |  north rows: north pin registers, clock root, reset register |
-   +--------------------+---------+--------------------+----------+
-   | u_acc1 (R0)        |         | u_acc2 (MY)        |
-   | macros on north    |         |    macros on north |
-   | and west edges     | u_ranker|    and east edges  |
-   |           hist ->  |  spans  |  <- hist           |
-   +--------------------+  both   +--------------------+
-   | u_acc0 (R0)        |  rows   | u_acc3 (MY)        |
-   |                    |         |                    |
-   +--------------------+---------+--------------------+----------+
-   |  south strip: pin registers, fan-out, configuration decoder, |
-   |  reset pipeline, output registers                            |
-   +--------------------------------------------------------------+
-     south: trk0..3 bit-interleaved | asc0..3 | vtx
+              north: scan_in[7:0] rst_n bx0 clk scan_en scan_out[7:0]
+   +------------------------------------------------------------------+
+   |                  [ north rows, middle third ]                    |
+   | +--------------------+   +------------+   +--------------------+ |
+   | | u_acc1 (R0)        |   |            |   |        u_acc2 (MY) | |
+   | | track  lists  hist |   |            |   | hist  lists  track | |
+   | | buffers     links->|   |  u_ranker  |   |<-links     buffers | |
+   | +--------------------+   |   spans    |   +--------------------+ |
+   | +--------------------+   | both rows  |   +--------------------+ |
+   | | u_acc0 (R0)        |   |            |   |        u_acc3 (MY) | |
+   | | track  lists  hist |   |            |   | hist  lists  track | |
+   | | buffers     links->|   |            |   |<-links     buffers | |
+   | +--------------------+   +------------+   +--------------------+ |
+   |  south strip: pin registers, fan-out, configuration decoder,     |
+   |  reset pipeline, scan stitching, output registers                |
+   +------------------------------------------------------------------+
+     south: trk valids, lasts, data interleaved | asc0..asc3 | vtx
 
-The die is about 460 x 295 um, about 1.6:1 (1.56). The ranker sits in the
-middle and spans both rows, and every accumulator abuts it across one channel,
-because 256 bits of histogram per cycle and the candidate, sum and list buses
-pass there. The east accumulators are mirrored (MY) instances of the one
-``sector_acc`` block, so one abstract serves all four. The top keeps a strip
-along the south edge for the wide interfaces and rows along the north edge
-for the north pins' registers and the clock root.
+The ranker sits in the middle and spans both rows, and every accumulator abuts
+it across one channel, because 256 bits of histogram per cycle and the
+candidate, sum and list buses pass there. The east accumulators are mirrored
+(MY) instances of the one ``sector_acc`` block, so one abstract serves all
+four. The top keeps a strip along the south edge for the wide interfaces and
+rows along the north edge for the north pins' registers and the clock root.
+Every level has a core margin of 1.08 um.
 
-Every channel between partitions, and between the two rows, is at most
-12 um wide. The width adds up as 2 x 172 + 75 + 2 x 12 = 443 um of partitions
-and channels, and the height as 2 x 120 + 12 = 252 um of partitions, with the
-south strip (about 20 um), the north rows and the core margins taking the
-rest of the die.
+=====================================  ==================================
+Item                                   Size (um)
+=====================================  ==================================
+Die                                    449.334 x 285.39 (1.574:1)
+Core                                   447.174 x 283.23
+``sector_acc`` die, four               150.714 x 122.31
+``vertex_ranker`` die                  132.786 x 256.23
+Channel west of the ranker             6.486
+Channel east of the ranker             6.444
+Channel between the rows               11.61
+South strip                            18.36 of rows
+North rows                             8.64, from x = 154.7 to 294.7
+=====================================  ==================================
 
-Rows in a channel of 12 um or less get no taps from the stock tap step. Any
-top-level cell placed in a channel needs taps, which the project's floorplan
-script places itself.
+The core is 2 x 150.714 + 132.786 + 2 x 6.48 = 447.174 um wide and
+18.36 + 256.23 + 8.64 = 283.23 um high. The ranker's die is as high as both
+rows and the channel between them (2 x 122.31 + 11.61 = 256.23 um). The
+channel is chosen so that the top row's link pins sit an exact number of M4
+tracks above the bottom row's, on the same tracks as the ranker's pins. The
+partitions are placed on the routing tracks, and the east pair one M5 track
+west of flush, which leaves the side channels at 6.486 um (west) and 6.444 um
+(east). The bottom of the partitions is on a multiple of 2.16 um, where rows
+and M4 tracks meet.
+
+The rows beside the partitions are removed, from the top of the strip to the
+bottom of the north rows, so that no top cell can land in a channel. The
+stock tap step places no taps in a channel this narrow, and with no rows there
+the top needs no taps of its own. The north rows are cut to the middle third,
+10 um either side of the north pins, because the placer pulled ``u_acc2``'s
+association output registers into them and ``asc2_data[30]`` failed setup
+by 37.5 ps (run 3). The 1,664 nets that join two partitions across a channel
+are kept from repair, because a repair buffer could only go in the strip, far
+from both ends (run 3).
 
 Partition outlines
 ~~~~~~~~~~~~~~~~~~
 
-The outlines are sized from the final revision, because the same outlines
-must hold both revisions. A cell is taken at 0.13 um2 on average, and 15% is
-added for scan, the clock tree, hold buffers and repair (about 8 to 24% on
-this kit). Utilization is standard-cell area (taps included, fill and decap
-left out) plus macro area, over core area, measured on the routed final
-revision. The cell counts are the estimates of the statement of work plus the
-final revision's 8%. First synthesis and placement replace them.
+The outlines are sized from the final revision's synthesized area, because
+the same outlines must hold both revisions. The cell area is grown by 25% for
+scan, the clock tree, hold buffers and repair, and taps and macros are added.
+A first allowance of 15% was too small: the scan swap alone adds 13%
+to the accumulator, whose cells are 28% flops, and placement reached +18%
+(run 3). Utilization is standard-cell area (taps included, fill and decap
+left out) plus macro area, over core area.
 
-===================  ==================  ==================  ==============  ===========  ===========================
-Level                Cells, base         Cells, final        Macro area      Utilization  Outline
-                     (estimate)          (estimate)          (um2)           target
-===================  ==================  ==================  ==============  ===========  ===========================
-``sector_acc``       55,000              59,400              3,868           62%          about 172 x 120 um
-``vertex_ranker``    70,000              75,600              0               60%          about 75 x 252 um
-``siwa_pvf``         25,000              25,000              0               none set     south strip about
-                                                                                          440 x 20 um, north rows
-===================  ==================  ==================  ==============  ===========  ===========================
+===================  ====================  ===========  ===========  ===========
+Level                Core (um)             Utilization  Placed,      Placed,
+                                           target       final        base
+===================  ====================  ===========  ===========  ===========
+``sector_acc``       148.554 x 120.15      62%          59.9%        54.6%
+``vertex_ranker``    130.626 x 254.07      60%          56.2%        44.7%
+``siwa_pvf``         447.174 x 283.23      none set     9.0%         8.7%
+===================  ====================  ===========  ===========  ===========
 
-For the accumulator, 59,400 cells x 0.13 um2 = 7,722 um2, and with 15% added
-8,880 um2. With the macros, 8,880 + 3,868 = 12,748 um2, and at 62% the core
-needs 12,748 / 0.62 = 20,561 um2. At a height of 120 um that is 171.3 um, so
-the outline is 172 x 120 um (20,640 um2, 61.8%).
+The placed figures are from run 3. The top's figures count only the rows of
+the strip and the north rows. The targets apply to the routed final revision.
 
-For the ranker, 75,600 x 0.13 = 9,828 um2, and with 15% added 11,302 um2. At
-60% the core needs 18,837 um2. Its height is set by the two accumulator rows
-and the channel between them (252 um), so its width is 74.7 um, rounded to
-75 um (18,900 um2, 59.8%).
+The ranker's final revision synthesizes to 15,845 um2 of cells (run 1). With
+25% added and 124 um2 of taps that is 19,930 um2, and at 60% the core needs
+33,216 um2. Its height is set by the two accumulator rows and the channel
+between them (254.07 um), so its width is 130.7 um, and the core of
+130.626 x 254.07 um (33,188 um2) comes to 60.1%. The accumulator's final
+revision synthesizes to 5,579 um2 of cells beside 3,867 um2 of macros. With
+25% added, 50 um2 of taps and the macros that is 10,890 um2, which its core
+(17,849 um2) holds at 61.0%.
 
-The base revision lands lower on the same outlines. The accumulator needs
-55,000 x 0.13 x 1.15 + 3,868 = 12,091 um2 (58.6%, 3.2 points lower), and the
-ranker 70,000 x 0.13 x 1.15 = 10,465 um2 (55.4%, 4.4 points lower). The
-statement of work expects about five points. The accumulator's drop is
-smaller because its macros do not change between revisions.
+The base revision lands lower on the same outlines: 5.3 points for the
+accumulator and 11.5 for the ranker (runs 1 and 3). The ranker's drop is the
+larger because the final revision adds 26% to it (`Revisions`_), and the
+accumulator's is smaller because its macros do not change between revisions.
 
-The top's 25,000 cells take 25,000 x 0.13 x 1.15 = 3,738 um2, against about
-8,800 um2 of south strip before the north rows are counted.
+The base revision places 250,225 cells with taps, against the statement of
+work's estimate of about 315,000 (run 1). The accumulator came out at about
+60% of its estimate, because its histogram and track buffer are in SRAMs, and
+the top at about a fifth, because it holds only registers and the
+configuration decoder. K = 32 is the largest value allowed.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
-The macros take the accumulator's north edge and its outer (west) edge. The
-eight histogram banks stand side by side at the ranker-facing (east) end of
-the north edge, nearest the readout path, and the four track-buffer banks
-continue the row toward the west. The two ambiguous-list memories sit on the
-west edge below the row. All their pins are on the left edge in M4, so a macro
-is placed R0 or MY and never turned by 90 degrees. Each macro's pin edge faces
-a gap or the standard-cell area, never another macro's back, and every macro
-has a keep-out halo. In the mirrored east instances the whole arrangement is
-mirrored with the block.
+The eight histogram banks stand side by side in the accumulator's north-east
+corner, against the ranker-facing (east) edge and nearest the readout path.
+They are not rotated and have their pins to the west, and each bank has a
+channel of about 3.78 um in front of its pins. The channel is narrower than the two
+2 um halos around it, so it has no rows. The four track-buffer banks run down
+the west edge, mirrored (MY) so that their pins face east into the logic. The
+two ambiguous-list memories are stacked on the north edge beside the track
+buffers, also mirrored. All their pins are on one edge in M4, so a macro is
+placed R0 or MY and never turned by 90 degrees. In the mirrored east
+instances the whole arrangement is mirrored with the block.
 
 Pins
 ~~~~
 
 The long south edge carries every wide interface, in the order that the
-neighbours use, from west to east.
+neighbours use, from west to east. The top's edge pins are on M5.
 
 ==========  ====================================================================  ======
 Edge        Ports, in order                                                       Pins
@@ -474,107 +545,138 @@ South       ``trk0_*`` to ``trk3_*`` bit-interleaved: the four ``valid``, the   
 South       ``asc0_*`` to ``asc3_*``, one stream after another (``valid``,        152
             ``last``, ``data[0]`` to ``data[35]``)
 South       ``vtx_valid``, ``vtx_last``, ``vtx_data[0]`` to ``vtx_data[63]``      66
-North       ``clk``, ``rst_n``, ``bx0``, ``scan_en``, ``scan_in[7:0]``,           20
-            ``scan_out[7:0]``
+North       ``scan_in[7:0]``, ``rst_n``, ``bx0``, ``clk``, ``scan_en``,           20
+            ``scan_out[7:0]``, around the middle of the edge
 ==========  ====================================================================  ======
 
-The 610 south pins on about 440 um leave an average of 0.72 um per pin, about
-15 tracks of M5. The top's edge pins are on M5.
+The 610 south pins on 443 um leave an average of 0.73 um per pin, about 15
+tracks of M5.
 
-The partitions' pins are placed by edge.
+The partitions' pins are placed by edge, the link pins on M4 and the south
+pins on M5.
 
-=================  ==================  ==========================================================  =====
-Partition          Edge                Ports                                                       Pins
-=================  ==================  ==========================================================  =====
-``sector_acc``     south               ``trk_``, ``asc_``, ``cfg_``, ``clk``, ``rst_n``,            124
-                                       ``scan_en``, ``scan_in``, ``scan_out``
-``sector_acc``     east (faces the     ``hist_``, ``cand_``, ``sum_``, ``amb_``                     408
-                   ranker in R0)
-``vertex_ranker``  west                ports of accumulators 0 (lower half) and 1 (upper half)     816
-``vertex_ranker``  east                ports of accumulators 3 (lower half) and 2 (upper half)     816
-``vertex_ranker``  south               ``cfg_``, ``vtx_``, ``clk``, ``rst_n``, ``scan_en``,         112
-                                       ``scan_in``, ``scan_out``
-=================  ==================  ==========================================================  =====
+=================  ==================  ==============================================================  =====
+Partition          Edge                Ports                                                           Pins
+=================  ==================  ==============================================================  =====
+``sector_acc``     south               ``trk_``, ``cfg_``, then ``scan_in``, ``rst_n``, ``clk``,       124
+                                       ``scan_en`` and ``scan_out`` in the middle, then ``asc_``
+``sector_acc``     east (faces the     ``amb_``, ``sum_``, ``cand_``, ``hist_`` from the bottom,       408
+                   ranker in R0)       below the histogram banks
+``vertex_ranker``  west                ports of accumulators 0 (bottom row) and 1 (top row)            816
+``vertex_ranker``  east                ports of accumulators 3 (bottom row) and 2 (top row)            816
+``vertex_ranker``  south               ``cfg_``, then ``scan_in``, ``rst_n``, ``clk``,                 112
+                                       ``scan_en`` and ``scan_out`` in the middle, then ``vtx_``
+=================  ==================  ==============================================================  =====
 
-Pins on a south edge are on M5. Pins on a ranker-facing edge are on M4 and
-M6, at an average of 0.29 um per pin. Each ranker pin faces the matching
-accumulator pin across the channel, at the same height. A mirrored instance
-keeps its pins' heights, so the same ranker pin positions serve both sides.
+The clock, reset and scan pins are in the middle of the south edge, because
+that edge faces the top's strip with the reset pipeline and the scan
+stitching, and it is the only edge of the accumulator without macros. An
+accumulator's link pins take the band from 2.0 to 84.63 um above its bottom
+edge, an average of 0.20 um (about four M4 tracks) per pin. Each ranker pin
+faces the matching accumulator pin across the channel, at the same height. A
+mirrored instance keeps its pins' heights, so the same ranker pin positions
+serve both sides.
 
 Layers
 ~~~~~~
 
-The partitions route signals on M1 to M6. The top routes signals up to M7
-and carries power on M8 and M9, which it also routes over the partitions.
+The partitions route signals on M2 to M6. The top routes signals on M2 to M7,
+shares M7 with its power straps, and carries power alone on M8 and M9, which
+it also routes over the partitions.
 
 Port budgets
 ------------
 
-The top's port budgets are measured from the mean arrival of ``core_clk`` at
-the top's pin registers.
+Every port budget is measured from the mean arrival of the clock at the
+level's own registers, and every input is driven by a ``BUFx4_ASAP7_75t_L``
+and every output loaded with 3 fF.
 
-=======================  ==========  ====================================================
-Ports                    Budget      Left inside the top, after 25 ps of uncertainty
-=======================  ==========  ====================================================
-``trkS_*`` inputs        300 ps      454.7 ps from the pin to the pin register's setup
-``ascS_*`` outputs       340 ps      414.7 ps from the output register's clock to the pin
-``vtx_*`` outputs        410 ps      344.7 ps from the output register's clock to the pin
-=======================  ==========  ====================================================
+The top's functional budgets leave the rest of the period, after 25 ps of
+uncertainty, inside the top. In shift mode every top pin has 2,500 ps, half
+the shift period, and the minimum budget of every top pin is 0 in both modes.
+
+==================================  ==========  =====================================================
+Ports                               Budget      Left inside the top
+==================================  ==========  =====================================================
+``trkS_*`` inputs                   300 ps      454.7 ps from the pin to the pin register's setup
+``rst_n``, ``bx0``, ``scan_in``     300 ps      454.7 ps from the pin to the pin register's setup
+``ascS_*`` outputs                  340 ps      414.7 ps from the output register's clock to the pin
+``vtx_*`` outputs                   410 ps      344.7 ps from the output register's clock to the pin
+``scan_out`` outputs                100 ps      654.7 ps from the last flop of the chain to the pin
+==================================  ==========  =====================================================
+
+``rst_n`` and ``bx0`` come from the same board logic as the track streams, so
+they take the tracks' budget. The scan data pins carry no functional data and
+nothing samples them in functional mode. The last flop of each chain is in the
+south strip, and ``scan_out`` keeps only 100 ps outside so that the unbuffered
+run across the partitions to the north edge fits.
 
 Every partition port but ``clk``, ``scan_en`` and the scan data pins is
 registered directly behind or in front of its pin, so a path between two
 partitions, or between a partition and the top's strip, runs from one port
-register to another. The period of such a path is split between its two
-sides and the top's wire between them. Each partition takes 40% of the period
-(312 ps, including its uncertainty) for its own side, from its port register
-to its pin or from its pin to its port register. The remaining 60% belongs to
-the other side. Each partition's constraints therefore set the input and
-output delay of every port at 468 ps. On a path between two partitions the
-top's wire across the channel gets the 20% (156 ps) that neither partition
-takes. On a path from the top's strip, the top's own register and wire get
-the whole 60%, which the far pair's runs over the near pair need.
+register to another. The period of such a crossing is split 30% to the driver
+side (234 ps, from the port register's clock to the pin, including the
+uncertainty), 20% to the top's wire (156 ps) and 50% to the receiver side
+(390 ps, from the pin to the port register's setup). A partition's constraints
+therefore give every input 390 ps and every output 546 ps outside the
+partition.
 
-A register-to-register path across a channel has only about 20 ps of hold
-margin at the fast corner once the two blocks' clock trees differ, and their
-timing views can differ by 23 to 40 ps in clock latency. Each partition's
-constraints therefore give every port that faces another partition a
-minimum-delay budget of about 40 ps, so each block pads its own side. The
-flat-timing script checks these paths across the hierarchy before the top's
-clock tree is built and again after it.
+=====  =============  ==============  =================
+Mode   Input budget   Output budget   Minimum, both
+=====  =============  ==============  =================
+func   390 ps         546 ps          −40 ps
+shift  2,500 ps       3,500 ps        −40 ps
+=====  =============  ==============  =================
+
+Every partition port faces another level, whose clock tree may arrive up to
+40 ps apart from the partition's own. The minimum budget of −40 ps on every
+input and output makes each side keep 40 ps of hold margin of its own, so a
+crossing holds even when the two trees differ by that much. The flat timing
+of the assembled design is to check these paths across the hierarchy, before
+the top's clock tree is built and again after it. That check is not yet
+written.
 
 Power
 -----
 
-=================  ===============  ===========================  ===================  ========
-Level              Rails            Straps                       Supply pins or feed  IR share
-=================  ===============  ===========================  ===================  ========
-``sector_acc``     M1, M2           M5, M6, with M5 crossing     M6                   0.5%
-                                    every macro
-``vertex_ranker``  M1, M2           M5, M6                       M6                   0.5%
-``siwa_pvf``       M1, M2 in its    M5, M6 in its own rows,      feed points on M9    2.5%
-                   own rows         M8, M9 over the die
-=================  ===============  ===========================  ===================  ========
+=================  ===============  =================================  ===================  ========
+Level              Rails            Straps                             Supply pins or feed  IR share
+=================  ===============  =================================  ===================  ========
+``sector_acc``     M1, M2           M5, M6 at a 5.4 um pitch, with     M6                   0.5%
+                                    M5 crossing every macro
+``vertex_ranker``  M1, M2           M5, M6 at a 5.4 um pitch           M6                   0.5%
+``siwa_pvf``       M1, M2 in its    M7 0.544 um wide at 10.8 um,       M9, fed by the       2.5%
+                   own rows, with   M8 1.6 um at 20 um, M9 1.6 um      bumps
+                   via stacks to    at 8 um, over the whole die
+                   M7
+=================  ===============  =================================  ===================  ========
 
 The macros' supply pins are on M4, and the accumulator's M5 straps cross
-every macro to reach them. The top reaches the partitions' M6 supply pins
-through via stacks from M8. The bumps are modelled as feed points on M9,
-across each pad's width, at a pitch of 40 um or less for each rail.
+every macro to reach them. A macro grid at the top joins the partitions' M6
+supply pins to the M7 straps that cross them.
+
+The bumps are modelled as a checkerboard of VDD and VSS on a 20 um step, so
+each rail's bumps lie 40 um apart along each axis. Each bump feeds the M9
+straps of its rail under its 16 um pad, which gives 274 feed points for VDD
+and 272 for VSS.
 
 The statement of work allows a static drop of 3% per rail. The drops of the
 levels add, so the limit is shared as 2.5% at the top and 0.5% inside each
-partition. Every SRAM macro is taken at 3 mW.
+partition. The top takes the larger share because it carries the whole die's
+current to the bumps, while a partition only spreads its own current from its
+M6 pins to nearby rails.
 
-The top takes the larger share because it carries the whole die's current to
-the feed points, while a partition only spreads its own current from its M6
-pins to nearby rails. The accumulators' 14 macros draw 42 mW on 0.0206 mm2,
-about 2.0 W/mm2 from the SRAMs alone. The drop of a grid fed at points grows
-with the current density and with the square of the feed pitch. The design
-review (``doc/design_review.rst``) starts from the kit's figure of 1.3 to 2.7%
-at 1.6 W/mm2 with feeds 50 um apart. At
-2.0 W/mm2 with feeds 40 um apart that is (2.0 / 1.6) x (40 / 50)^2 = 0.8
-times as much, 1.0 to 2.2%, within the top's 2.5%. This is an estimate for the
-SRAMs alone. The logic adds to it with the activity of the workload run, and
-sign-off's IR-drop check at every level gives the figure.
+The drop has not been run yet, and the following is an estimate. Every SRAM
+macro is taken at 3 mW, so an accumulator's 14 macros draw 42 mW on
+0.0178 mm2, about 2.35 W/mm2 from the SRAMs alone. The drop of a grid fed at
+points grows with the current density and with the square of the feed pitch.
+The design review (``doc/design_review.rst``) starts from the kit's figure of
+1.3 to 2.7% at 1.6 W/mm2 with feeds 50 um apart. At 2.35 W/mm2 with feeds
+40 um apart that is (2.35 / 1.6) x (40 / 50)^2 = 0.94 times as much, 1.2 to
+2.5%, which reaches the top's 2.5% at its upper end. The checkerboard gives
+each rail one bump per 800 um2, half the area of a square grid of 40 um, so
+this figure errs high. The logic adds to it with the activity of the workload
+run, and sign-off's IR-drop check at every level gives the figure.
 
 Vt mix
 ------
@@ -597,9 +699,11 @@ per-candidate sum, the prompt sum. In the final revision:
 - The vertex word carries its bits 25 to 10 in the 16 bits that the base
   revision sends as zero.
 
-This adds about 8% logic, which is 4,400 cells per accumulator and 5,600 in
-the ranker by the estimates above. The top does not change. Synthesis of both
-revisions gives the real per-partition growth.
+The final revision adds 17% to the accumulator's synthesized cells and 26% to
+the ranker's (run 1), against the statement of work's 8%. The prompt sum
+travels with every candidate sum in the ranker, through the gather, both
+parity copies, the four reassignment lanes and the key units. The top does
+not change.
 
 The partition outlines, pin placement, macro placement and power grid are the
 same in both revisions, with the same targets. To keep the pins fixed, every
@@ -608,7 +712,8 @@ partition port has its final width in both revisions (design review, row 15).
 the base revision sends zero in ``PP``. The top's ports and the vertex word
 keep their widths too, with bits 63 to 48 at zero in the base revision. You
 check the result by comparing the pin and macro placements of the two placed
-databases with the floorplan check script.
+databases with ``scripts/compare_revisions.py``, which ``make ci`` runs at every
+level.
 
 Reset and configuration
 -----------------------
