@@ -51,6 +51,35 @@ proc port_net {block name} {
     return $bterm
 }
 
+# Remove a net that drives nothing, with every cell that only drives it, back to the ties
+proc remove_dead_net {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        lappend drivers [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+    foreach inst $drivers {
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs {
+            remove_dead_net $input
+        }
+    }
+}
+
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
     set members [lsort -integer -index 1 $members]
@@ -83,23 +112,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
 
-    # Drive the chain's output from the last flop, freeing the port from any tie cell
+    # Drive the chain's output from the last flop, and remove the tie cell and port buffer
+    # that drove the port before, so that no net keeps the port's name with a driver
     set output [port_net $block "scan_out\[$chain\]"]
     set old_net [$output getNet]
     $output disconnect
     $output connect $previous
     if {$old_net ne "NULL"} {
-        foreach iterm [$old_net getITerms] {
-            set tie [$iterm getInst]
-            if {[[$tie getMaster] getType] eq "CORE_TIEHIGH" || [[$tie getMaster] getType] eq "CORE_TIELOW" || [string match TIE* [[$tie getMaster] getName]]} {
-                if {[llength [$old_net getITerms]] == 1} {
-                    odb::dbInst_destroy $tie
-                }
-            }
-        }
-        if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-            odb::dbNet_destroy $old_net
-        }
+        remove_dead_net $old_net
     }
     puts "scan stitch: chain $chain has [llength $members] flops"
 }
