@@ -41,6 +41,11 @@ output_ns = [-0.040, 3.500]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[14]", "cfg_data[15]", "trk_data[10]", "trk_data[11]", "trk_data[12]"]
+reason = "the accumulator's registers use configuration bits 13:0, and the bin takes z0 bits 12:3 only"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sector_acc.func.sdc"]

@@ -1,4 +1,4 @@
-include = "signoff/vertex_ranker.limits.toml"
+include = ["signoff/vertex_ranker.limits.toml", "signoff/vertex_ranker.$revision.toml"]
 name = "vertex_ranker-$revision"
 design = "designs/vertex_ranker-$revision.json"
 
@@ -40,6 +40,11 @@ input_ns = [-0.040, 2.500]
 output_ns = [-0.040, 3.500]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3
+
+[[allow]]
+what = "unread_input"
+names = ["amb*_data[26]", "amb*_data[27]", "cfg_data[10]", "cfg_data[11]", "cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]"]
+reason = "bits 27:26 of an ambiguous entry are spare and sent as 0; the ranker's registers use configuration bits 9:0 only"
 
 [[mode]]
 name = "func"
