@@ -400,7 +400,7 @@ def build_boundary():
     return stim, check, about
 
 
-def build_reassign():
+def build_reassign(k):
     stim = Stimulus()
     rng = random.Random(6001)
     tag = 0xA0
@@ -428,10 +428,50 @@ def build_reassign():
                                   alternating(20, 120), group(1200)])
     stim.event(tag + 2, slot(1), [alternating(25, 130), group(1500) + heavy,
                                   group(1000), alternating(31, 100)])
-    stim.event(tag + 3, slot(2), physics_event(rng, [100, 120, 80, 90], 4))
+    # crowded event: narrow peaks take indices 0 to 19, so the wide vertices at 824, 900 and 911
+    # are candidates 21 to 23 yet rank first. Tracks at 818 to 822 move from 820 (candidate 20,
+    # ranked fourth) to 824, and tracks at 906 from 911 to 900.
+    crowded = []
+    for stream in range(model.STREAMS):
+        tracks = []
+        for number in range(20):
+            tracks += [track_at(20 + 40 * number, 6000 - 20 * number) for _ in range(2)]
+        for number in range(11):
+            tracks.append(track_at(40 + 40 * number, 900 + 10 * number))
+        tracks += [track_at(818, 3000), track_at(819, 3000), track_at(819, 3000)]
+        tracks += [track_at(820, 4000) for _ in range(3)]
+        tracks += [track_at(823, 1000) for _ in range(12)]
+        for bin_ in range(824, 831):
+            tracks += [track_at(bin_, 3000) for _ in range(3)]
+        for bin_ in range(900, 907):
+            tracks += [track_at(bin_, 3000) for _ in range(2)]
+        cluster = [track_at(bin_, 2000) for bin_ in range(911, 918) for _ in range(3)]
+        if stream == 0:
+            cluster[0] = track_at(911, 2001)
+        tracks += cluster
+        rng.shuffle(tracks)
+        equidistant = [track_at(822, 1000) for _ in range(8)]
+        crowded.append(interleave(tracks[:8], equidistant) + tracks[8:])
+    stim.event(tag + 3, slot(2), crowded)
+    stim.event(tag + 4, slot(3), physics_event(rng, [100, 120, 80, 90], 4))
 
     def check(results):
         for result in results.values():
+            d = result.details[2]
+            candidates = d["candidates"]
+            require(len(candidates) == min(k, 35) and candidates[20:24] == [820, 824, 900, 911],
+                    f"the crowded event's candidates 20 to 23 differ from the plan (K = {k})")
+            require(d["second_order"][:3] == [21, 22, 23], "candidates 21 to 23 do not rank first")
+            require(d["final_sums"]["w"][23] & 4, "the weight sum of candidate 23 has bit 2 clear")
+            rank = {c: position for position, c in enumerate(d["first_order"])}
+            moved = [e for e in d["lists"][0] if e["a"] == 20 and e["o"] == 21 and e["index"] & 1]
+            require(len(moved) >= 4 and rank[21] == 0 and rank[20] < 8,
+                    "no odd track of stream 0 moves from candidate 20, in the first eight, to 21")
+            require(all(e["o"] == 20 for e in d["lists"][0] if e["a"] == 21),
+                    "entries on candidate 21 have another candidate than 20")
+            pairs = {(e["a"], e["o"]) for e in d["lists"][0]}
+            require({(22, 23), (23, 22)} <= pairs and rank[22] < rank[23],
+                    "no entries between candidates 22 and 23, moved towards 22")
             for d in result.details[:2]:
                 candidates = d["candidates"]
                 require({495, 500, 505, 600, 604} <= set(candidates), "planned candidates missing")
@@ -446,7 +486,8 @@ def build_reassign():
             check_rate(result)
 
     about = ("Long runs of ambiguous entries on one candidate, some moved and some kept, tracks "
-             "equidistant between two candidates and tracks inside three windows.")
+             "equidistant between two candidates, tracks inside three windows, and a crowded event "
+             "whose candidates 20 to 23 rank first, with entries moving from candidate 20 to 21.")
     return stim, check, about
 
 
@@ -456,8 +497,9 @@ def build_ties(k):
     tag = 0xC0
     preamble(stim, tag)
 
-    # multiplicity weight 128 for counts below 16, so a small and a large vertex can tie
-    stim.packet(ACCEPT + 4, [(0x10, 128)])
+    # multiplicity weight 128 for counts below 16, so a small and a large vertex can tie, in a
+    # packet that ends on a write of the default PT_MIN to address 0
+    stim.packet(ACCEPT + 4, [(0x10, 128), (0x00, 64)])
     stim.bx0(ACCEPT + 20)
 
     # twin vertices at bins 300 and 700, identical on every stream
@@ -487,9 +529,19 @@ def build_ties(k):
     wide += [track_at(800, 716) for _ in range(7)] + [track_at(801, 716) for _ in range(4)]
     stim.event(tag + 3, slot(2), [small + wide[:4], small + wide[4:8], small + wide[8:12], small + wide[12:]])
 
+    # equal keys across count classes 6 and 7 (100 tracks of weight 600 against 120 of 500), after
+    # a packet that follows a stray track word whose pt bits 7:0 equal the address of MULT_WEIGHT 6
+    stim.put(0, slot(3) - 40, track_at(600, 0x416))
+    stim.packet(slot(3) - 30, [(0x03, 1)])
+    stim.bx0(slot(3) - 10)
+    stim.event(tag + 4, slot(3), [[track_at(300, 784)] * 25 + [track_at(700, 716)] * 30] * 4)
+
     def check(results):
         for result in results.values():
-            twin, crowd, keys = result.details
+            twin, crowd, keys, classes = result.details
+            settings = twin["settings"]
+            require(settings["mult_weight"][:2] == [128, 64] and settings["pt_min"] == 64,
+                    "the packet did not set MULT_WEIGHT 0 alone")
             sums = twin["sums"]
             require(sums[300] == sums[700] and {300, 700} <= set(twin["candidates"]),
                     "the twin peaks are not equal candidates")
@@ -503,10 +555,15 @@ def build_ties(k):
             require(keys["first_keys"][x] == keys["first_keys"][y], "no equal keys")
             require(x < y and keys["gathered"]["w"][x] < keys["gathered"]["w"][y],
                     "the key tie is not decided against the weight sums")
+            require(classes["candidates"] == [300, 700] and classes["gathered"]["c"] == [100, 120]
+                    and classes["first_keys"][0] == classes["first_keys"][1],
+                    "no equal keys across count classes 6 and 7")
+            require(classes["settings"]["mult_weight"][6:8] == [64, 64], "MULT_WEIGHT 6 or 7 changed")
             check_rate(result)
 
-    about = ("Equal bin sums, equal keys from twin vertices and from the multiplicity weight, and "
-             "more peaks than K with equal sums at the K boundary.")
+    about = ("Equal bin sums, equal keys from twin vertices and from the multiplicity weight, "
+             "more peaks than K with equal sums at the K boundary, and equal keys across count "
+             "classes 6 and 7.")
     return stim, check, about
 
 
@@ -776,13 +833,19 @@ def build_saturate():
     stim.packet(max(ends) + 5, [(0x03, 300)])
     stim.bx0(max(ends) + 12)
 
-    # reserved words and stray tracks inside and between events
+    # saturated counts at 401 (high bin of a word) and 700 (low bin) reach MIN_TRACKS, and
+    # bin 300 falls short of it by less than 32
     second = [
-        [track_at(200, 3000) for _ in range(300)] + [track_at(210, 3000) for _ in range(200)],
-        [track_at(210, 3000) for _ in range(110)],
-        [track_at(600, 2000) for _ in range(150)],
-        [track_at(600, 2000) for _ in range(150)],
+        [track_at(200, 3000) for _ in range(300)] + [track_at(210, 3000) for _ in range(60)]
+        + [track_at(300, 3000) for _ in range(140)],
+        [track_at(210, 3000) for _ in range(250)] + [track_at(300, 3000) for _ in range(140)],
+        [track_at(600, 2000) for _ in range(150)] + [track_at(401, 2500) for _ in range(300)]
+        + [track_at(700, 2500) for _ in range(50)],
+        [track_at(600, 2000) for _ in range(150)] + [track_at(700, 2500) for _ in range(300)]
+        + [track_at(401, 2500) for _ in range(50)],
     ]
+
+    # reserved words and stray tracks inside and between events
     start = slot(1, 120)
     for stream in range(model.STREAMS):
         stim.put(stream, start - 2, track_at(900, 9000), last=stream == 2)
@@ -806,14 +869,23 @@ def build_saturate():
             require(200 not in d2["candidates"] and 600 in d2["candidates"] and 210 in d2["candidates"],
                     "count saturation does not decide the peaks")
             require(900 not in d2["candidates"], "a stray or reserved word was taken")
-            require(d2["tracks"] == [500, 110, 150, 150], "the second event changed length")
+            require(d2["tracks"] == [500, 390, 500, 500], "the second event changed length")
+            short = 300 - sum(c[300] for c in d2["hist_counts"])
+            require(0 < short <= 32 and 300 not in d2["candidates"],
+                    "bin 300 does not fall short of MIN_TRACKS by less than 32")
+            for bin_ in (401, 700):
+                counts = [c[bin_] for c in d2["raw_counts"]]
+                require(sum(min(c, 255) for c in counts) >= 300 > sum(c % 256 for c in counts),
+                        f"the saturated count of bin {bin_} does not decide its peak")
+                require(bin_ in d2["candidates"], f"bin {bin_} is not a candidate")
             require(all(d["settings"]["pt_min"] == 64 for d in (d2, d3))
                     and d3["settings"]["min_tracks"] == 300,
                     "configuration from streams 1 to 3 was taken")
             check_rate(result)
 
-    about = ("Saturation of the bin count, weight, weight sum and track count, more than 512 "
-             "tracks, reserved words, configuration words on streams 1 to 3 and stray tracks.")
+    about = ("Saturation of the bin count in low and high bins, weight, weight sum and track "
+             "count, more than 512 tracks, reserved words, configuration words on streams 1 to 3 "
+             "and stray tracks.")
     return stim, check, about
 
 
@@ -824,8 +896,9 @@ RUNS = ["workload", "latency", "empty", "ambiguous", "boundary", "reassign", "ti
 def build(name, k):
     builders = {
         "workload": build_workload, "latency": build_latency, "empty": build_empty,
-        "ambiguous": build_ambiguous, "boundary": build_boundary, "reassign": build_reassign,
-        "ties": lambda: build_ties(k), "config": build_config, "reset": build_reset,
+        "ambiguous": build_ambiguous, "boundary": build_boundary,
+        "reassign": lambda: build_reassign(k), "ties": lambda: build_ties(k),
+        "config": build_config, "reset": build_reset,
         "random": build_random, "prompt": build_prompt, "saturate": build_saturate,
     }
     return builders[name]()
