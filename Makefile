@@ -10,9 +10,13 @@ BUILD ?= build/$(LEVEL)-$(REV)
 
 # Settings that only a level with partitions gives
 PARTITION_LIB_FILES :=
+PARTITION_FAST_LIB_FILES :=
 PARTITION_LEF_FILES :=
+PARTITION_GDS_FILES :=
 BLACKBOX_MODULES :=
 PRE_PLACE_SCRIPT :=
+PRE_CTS_SCRIPT :=
+POST_ROUTE_SCRIPT :=
 SCAN_SPLICE :=
 
 include flow/platform.mk
@@ -95,11 +99,20 @@ TYPICAL_CORNER_LIBS := $(subst _SS_,_TT_,$(SLOW_CORNER_LIBS))
 export SLOW_LIB_FILES := $(SLOW_CORNER_LIBS)
 export FAST_LIB_FILES := $(FAST_CORNER_LIBS)
 
+# Macros at the fast corner: the memories' one view serves both corners, a partition has its own
+export FAST_MACRO_LIB_FILES := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib) $(PARTITION_FAST_LIB_FILES)
+
 # Clock tree: LVT buffers with M5 wire values, and a bound on skew in ps
 export CLOCK_WIRE_LAYER := M5
 export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_MAX_SKEW := 30
+
+# Double spacing on the upper half of the tree. The builder's default takes in every clock
+# net where blocks with their own insertion delay cover much of the core, and those leaf
+# nets crowded M7 in the top's south strip.
+export CTS_APPLY_NDR := half
+export PRE_CTS_SCRIPT POST_ROUTE_SCRIPT
 
 # Repair margins in ps. The hold margin covers the 4 to 6 ps by which hold inside a block
 # reads worse in flat timing at the level above.
@@ -116,11 +129,11 @@ LAYER_TECH_FILE := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 BLACKBOX_MACROS := $(MACROS)
 
-BACKEND_FILES := flow/corners.tcl $(COMMON_LAYOUT_FILES)
+BACKEND_FILES := flow/corners.tcl $(wildcard flow/$(LEVEL)/reports.tcl) $(COMMON_LAYOUT_FILES) $(PARTITION_FAST_LIB_FILES)
 STAGE_TIME = /usr/bin/time -f '%e s, %M kB' -o $(REPORTS_DIR)/$(1).time
 
 $(BUILD)/cts.sha: FORCE $(BUILD)/placed.odb
-	$(call content_stamp,$(BUILD)/placed.odb flow/cts.tcl $(BACKEND_FILES),$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	$(call content_stamp,$(BUILD)/placed.odb flow/cts.tcl $(PRE_CTS_SCRIPT) $(BACKEND_FILES),$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(CTS_APPLY_NDR) $(SETUP_MARGIN) $(HOLD_MARGIN))
 
 $(BUILD)/grt.sha: FORCE $(BUILD)/4_cts.odb
 	$(call content_stamp,$(BUILD)/4_cts.odb flow/global_route.tcl $(BACKEND_FILES),$(ROUTING_LAYER_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN))
@@ -129,10 +142,10 @@ $(BUILD)/route.sha: FORCE $(BUILD)/5_1_grt.odb
 	$(call content_stamp,$(BUILD)/5_1_grt.odb $(BUILD)/5_1_grt.guide flow/detail_route.tcl $(BACKEND_FILES),)
 
 $(BUILD)/final.sha: FORCE $(BUILD)/5_2_route.odb
-	$(call content_stamp,$(BUILD)/5_2_route.odb flow/finish.tcl $(BACKEND_FILES),$(FILL_CELLS))
+	$(call content_stamp,$(BUILD)/5_2_route.odb flow/finish.tcl $(POST_ROUTE_SCRIPT) $(BACKEND_FILES),$(FILL_CELLS) $(ROUTING_LAYER_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN))
 
 $(BUILD)/gds.sha: FORCE $(BUILD)/6_final.odb
-	$(call content_stamp,$(BUILD)/6_final.def flow/merge_gds.py $(LAYER_TECH_FILE) $(CELL_GDS_FILES),$(BLACKBOX_MACROS))
+	$(call content_stamp,$(BUILD)/6_final.def flow/merge_gds.py $(LAYER_TECH_FILE) $(CELL_GDS_FILES) $(PARTITION_GDS_FILES),$(BLACKBOX_MACROS))
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.sha
 	$(call STAGE_TIME,cts) $(LAYOUT) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/cts.log
@@ -149,7 +162,7 @@ $(BUILD)/6_final.odb: $(BUILD)/final.sha
 $(BUILD)/6_final.gds: $(BUILD)/gds.sha
 	$(call STAGE_TIME,gds) klayout -zz -rd def_file=$(BUILD)/6_final.def -rd out_file=$@ \
 		-rd tech_file=$(LAYER_TECH_FILE) -rd lef_files="$(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES)" \
-		-rd gds_files="$(CELL_GDS_FILES)" -rd blackboxes="$(BLACKBOX_MACROS)" \
+		-rd gds_files="$(CELL_GDS_FILES)" -rd blackboxes="$(BLACKBOX_MACROS)" -rd block_gds_files="$(PARTITION_GDS_FILES)" \
 		-r flow/merge_gds.py 2>&1 | tee $(LOG_DIR)/gds.log
 
 # Hold the placed design to the floorplan and scan targets
@@ -194,6 +207,24 @@ abstracts:
 		$(MAKE) --no-print-directory -j $(words $(ABSTRACT_VIEWS)) LEVEL=$$partition REV=$(REV) THREADS=1 \
 			ABSTRACT_DIR=$(abspath $(ABSTRACT_VIEW_DIR)) abstract || exit 1; \
 	done
+
+# Flat timing across the hierarchy: the top's and each partition's final netlist and
+# parasitics, under the top's constraints, at both corners
+TOP_LEVEL := siwa_pvf
+.PHONY: flat_timing
+ifeq ($(LEVEL),$(TOP_LEVEL))
+PARTITION_MACROS := $(sort $(foreach partition,$(PARTITIONS),$(shell sed -n 's/^MACROS *:= *//p' flow/$(partition)/config.mk)))
+flat_timing:
+	@mkdir -p $(BUILD)/flat_timing
+	FLAT_TOP=$(LEVEL) FLAT_TIMING_DIR=$(BUILD)/flat_timing \
+		FLAT_LEVEL_DIRS="$(LEVEL) $(BUILD) $(foreach partition,$(PARTITIONS),$(partition) build/$(partition)-$(REV))" \
+		FLAT_MACRO_LIB_FILES="$(foreach macro,$(PARTITION_MACROS),$(LIB_DIR)/$(macro).lib)" \
+		FLAT_MACRO_LEF_FILES="$(foreach macro,$(PARTITION_MACROS),$(MACRO_LEF_DIR)/$(macro).lef)" \
+		$(LAYOUT) scripts/flat_timing.tcl 2>&1 | tee $(BUILD)/flat_timing/flat_timing.log
+else
+flat_timing:
+	$(MAKE) --no-print-directory LEVEL=$(TOP_LEVEL) REV=$(REV) THREADS=$(THREADS) flat_timing
+endif
 
 # Run a layout script of your own with the level's settings
 run:

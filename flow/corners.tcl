@@ -11,12 +11,13 @@ foreach lef [concat $::env(SC_LEF_FILES) $::env(MACRO_LEF_FILES)] {
     read_lef $lef
 }
 
-# Read both corners. The macros have one view, which serves both.
+# Read both corners. The memories have one view, which serves both, and a partition has
+# one of each corner.
 define_corners slow fast
 foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] {
     read_liberty -corner slow $lib
 }
-foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+foreach lib [concat $::env(FAST_LIB_FILES) $::env(FAST_MACRO_LIB_FILES)] {
     read_liberty -corner fast $lib
 }
 
@@ -141,19 +142,20 @@ proc report_corners {stage} {
         append summary [format ", %s setup %.1f/%.1f hold %.1f/%.1f ps" $corner $setup $setup_tns $hold $hold_tns]
     }
 
-    # Skew and insertion delay of the tree, where there is one
+    # Skew and insertion delay of the tree, where there is one, with the insertion delay that
+    # a macro's view gives inside it
     set tree [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
     if {$tree} {
         foreach corner {slow fast} {
-            report_clock_latency -corner $corner > $::reports/$stage.latency.$corner.rpt
+            report_clock_latency -include_internal_latency -corner $corner > $::reports/$stage.latency.$corner.rpt
             set latency [clock_latency_range $::reports/$stage.latency.$corner.rpt]
             puts $file [format "clock_insertion_min_%s_ps %.1f" $corner [lindex $latency 0]]
             puts $file [format "clock_insertion_max_%s_ps %.1f" $corner [lindex $latency 1]]
             puts $file [format "clock_skew_%s_ps %.1f" $corner [expr {[lindex $latency 1] - [lindex $latency 0]}]]
             append summary [format ", %s insertion %.1f..%.1f ps" $corner {*}$latency]
         }
-        report_clock_skew -setup -corner slow > $::reports/$stage.skew.rpt
-        report_clock_skew -hold -corner fast >> $::reports/$stage.skew.rpt
+        report_clock_skew -setup -include_internal_latency -corner slow > $::reports/$stage.skew.rpt
+        report_clock_skew -hold -include_internal_latency -corner fast >> $::reports/$stage.skew.rpt
     }
     close $file
 
@@ -161,6 +163,14 @@ proc report_corners {stage} {
     report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $::reports/$stage.hold.rpt
     puts [format "%s: utilization %.2f%%, cells %d, SLVT %.1f%%%s" \
         $stage $utilization [dict get $counts standard] $slvt_share $summary]
+    if {[info commands report_level] ne ""} {
+        report_level $stage
+    }
+}
+
+# Reports of the level's own, where it has them
+if {[file exists flow/$design/reports.tcl]} {
+    source flow/$design/reports.tcl
 }
 
 # Earliest and latest clock arrival at the sinks of the main clock, from a latency report
@@ -170,4 +180,35 @@ proc clock_latency_range {report} {
         error "report_corners: no latency line in $report"
     }
     return [list $earliest $latest]
+}
+
+# Route in detail, and return the count of violations left in the report. A second call
+# goes on from the wires of the first, and has closed the last few faults at memory pins.
+proc route_in_detail {violations_file} {
+    for {set call 1} {$call <= 2} {incr call} {
+        file delete $violations_file
+        detailed_route \
+            -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+            -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+            -output_drc $violations_file \
+            -droute_end_iter 64 \
+            -verbose 1
+        set violations [count_violations $violations_file]
+        puts "detailed route, call $call: $violations router violations"
+        if {$violations == 0} break
+    }
+    return $violations
+}
+
+# Count the violations in a router report
+proc count_violations {violations_file} {
+    set violations 0
+    if {[file exists $violations_file]} {
+        foreach line [split [read [open $violations_file]] "\n"] {
+            if {[string match "violation type*" [string trim $line]]} {
+                incr violations
+            }
+        }
+    }
+    return $violations
 }

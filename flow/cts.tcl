@@ -3,6 +3,14 @@
 source flow/corners.tcl
 load_stage placed 0
 
+# Run the level's own steps ahead of the tree, which can place a root and name the nets
+# to build on
+set ::clock_nets {}
+if {$::env(PRE_CTS_SCRIPT) ne ""} {
+    source $::env(PRE_CTS_SCRIPT)
+}
+set clock_net_option [expr {[llength $::clock_nets] > 0 ? [list -clk_nets $::clock_nets] : {}}]
+
 # Build the tree on M5 wire values, keeping the clock gates whole. The memories stay on it:
 # this tree builder balances them with the registers, within the skew bound, whereas taking
 # them off and hanging them on the register tree afterwards left them 100 to 200 ps late.
@@ -11,7 +19,9 @@ clock_tree_synthesis \
     -root_buf $::env(CTS_ROOT_BUFFER) \
     -buf_list $::env(CTS_BUFFERS) \
     -max_skew $::env(CTS_MAX_SKEW) \
-    -no_gate_clones
+    -no_gate_clones \
+    -apply_ndr $::env(CTS_APPLY_NDR) \
+    {*}$clock_net_option
 
 # Read the constraints again, so that the port budgets follow the tree
 read_constraints 1

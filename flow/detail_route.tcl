@@ -8,23 +8,7 @@ set_routing_layers -signal $layers -clock $layers
 
 # Route on the guides, with the thread count of the command line
 set violations_file $reports/5_2_route.drc.rpt
-file delete $violations_file
-detailed_route \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $violations_file \
-    -droute_end_iter 64 \
-    -verbose 1
-
-# Count what the router left; routing fails on any
-set violations 0
-if {[file exists $violations_file]} {
-    foreach line [split [read [open $violations_file]] "\n"] {
-        if {[string match "violation type*" [string trim $line]]} {
-            incr violations
-        }
-    }
-}
+set violations [route_in_detail $violations_file]
 puts "detail route: $violations router violations"
 set wiring_faults [check_wiring]
 puts "detail route: $wiring_faults wiring faults"

@@ -3,6 +3,65 @@
 source flow/corners.tcl
 load_stage 5_2_route
 
+# Pins of each signal net, with the place, size and turn of their cells
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set entries {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend entries [list [$inst getName] [[$iterm getMTerm] getName] \
+                [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $entries]
+    }
+    return $pins
+}
+
+# Time the routed wires at both corners
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+write_spef $results/5_2_route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/5_2_route.spef
+}
+report_corners 6_final.routed
+
+# Repair hold on the extracted wires, with the margins of the earlier stages
+set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $layers -clock $layers
+set pins_before [net_pins]
+global_route -start_incremental
+
+# Run the level's own edits on the extracted wires, whose nets are routed again with the
+# hold repair's
+if {$::env(POST_ROUTE_SCRIPT) ne ""} {
+    source $::env(POST_ROUTE_SCRIPT)
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# Take the wires off every net whose pins were added, moved or resized, so that the router
+# connects them anew, and keep the rest
+set changed {}
+dict for {name pins} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+    lappend changed $name
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+puts "finish: hold repair changed [llength $changed] nets"
+
+# Route the changed nets
+if {[llength $changed] > 0} {
+    set violations [route_in_detail $reports/6_final.eco.drc.rpt]
+    puts "finish: $violations router violations after the hold repair"
+}
+
 # Fill the rows around the taps, then join every supply pin
 filler_placement $::env(FILL_CELLS)
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -20,12 +79,7 @@ write_verilog -remove_cells $::env(FILL_CELLS) $results/6_final.v
 # Check the route again and time the extracted wires at both corners
 set violations_file $reports/6_final.drc.rpt
 detailed_route -check_only -output_drc $violations_file
-set violations 0
-foreach line [split [read [open $violations_file]] "\n"] {
-    if {[string match "violation type*" [string trim $line]]} {
-        incr violations
-    }
-}
+set violations [count_violations $violations_file]
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 write_spef $results/6_final.spef
 foreach corner {slow fast} {

@@ -4,16 +4,31 @@ set core_left $margin
 set core_right [expr {$margin + $core_width}]
 set core_top [expr {$margin + $core_height}]
 
-# Histogram banks along the north edge, flush with the ranker-facing east edge. Each is
+# Histogram banks along the north edge, next to the ranker-facing east edge. Each is
 # left unturned with its pins to the west, into a channel of its own.
 set bank_width 8.36
 set bank_height 33.6
 set bank_channel 3.78
 set banks [instances_of fakeregfile_128x64]
 set bank_count [llength $banks]
+
+# Put every bank's west edge 10 nm east of an M5 track, with a bank pitch of whole tracks.
+# The bank's VDD and VSS straps start 24 nm east of its 24 nm pin stubs, and a via's M4
+# reaches 23 nm each side of its track. Banks whose track lay 2 nm inside the pins, or 2 nm
+# past them, got vias 1 nm too close to the straps or into them, and left the router with
+# hundreds of faults; at 10 nm the via of the nearer track ends 35 nm short of the straps.
+set tech [ord::get_db_tech]
+set track_grid [[ord::get_db_block] findTrackGrid [$tech findLayer M5]]
+lassign [$track_grid getGridPatternX 0] track_origin track_count track_step
+set track_origin [expr {double($track_origin) / $dbu}]
+set track_step [expr {double($track_step) / $dbu}]
+set bank_pitch [expr {ceil(($bank_width + $bank_channel) / $track_step - 1e-6) * $track_step}]
+set pin_offset 0.010
+set east_x [expr {$core_right - $bank_width - $track_origin - $pin_offset}]
+set east_x [expr {floor($east_x / $track_step + 1e-6) * $track_step + $track_origin + $pin_offset}]
 set index 0
 foreach bank $banks {
-    set x [expr {$core_right - $bank_width - ($bank_count - 1 - $index) * ($bank_width + $bank_channel)}]
+    set x [expr {$east_x - ($bank_count - 1 - $index) * $bank_pitch}]
     place_macro_below $bank $x [expr {$core_top - $bank_height}] R0
     incr index
 }

@@ -13,9 +13,13 @@ ABSTRACT_VIEW_DIR := $(BUILD)/abstracts
 VIEWED_PARTITIONS := $(foreach partition,$(PARTITIONS),$(if $(wildcard $(ABSTRACT_VIEW_DIR)/$(partition).slow.lib),$(partition)))
 PARTITION_LIB_FILES := $(foreach partition,$(VIEWED_PARTITIONS),$(ABSTRACT_VIEW_DIR)/$(partition).slow.lib)
 PARTITION_LEF_FILES := $(foreach partition,$(VIEWED_PARTITIONS),$(ABSTRACT_VIEW_DIR)/$(partition).lef)
+PARTITION_FAST_LIB_FILES := $(foreach partition,$(VIEWED_PARTITIONS),$(ABSTRACT_VIEW_DIR)/$(partition).fast.lib)
 BLACKBOX_MODULES := $(filter-out $(VIEWED_PARTITIONS),$(PARTITIONS))
 RTL_FILES += $(foreach module,$(BLACKBOX_MODULES),rtl/$(module).v)
 MACRO_COUNT := 5
+
+# The partitions' own layouts go into the top's GDS
+PARTITION_GDS_FILES := $(foreach partition,$(PARTITIONS),build/$(partition)-$(REV)/6_final.gds)
 
 # Outline: partitions in two rows between a south strip and north rows. The strip and the
 # rows take what the partitions leave of a die of about 1.6:1. The strip puts the partitions'
@@ -43,3 +47,9 @@ export SCAN_SPLICE := 1
 
 # Placement: the north pin registers are fixed below their pins first
 export PRE_PLACE_SCRIPT := flow/siwa_pvf/pin_registers.tcl
+
+# Clock tree: the root goes in the north rows below the clock pin
+PRE_CTS_SCRIPT := flow/siwa_pvf/clock_root.tcl
+
+# Finish: the clock is balanced on the extracted wires
+POST_ROUTE_SCRIPT := flow/siwa_pvf/clock_balance.tcl

@@ -1,0 +1,209 @@
+# Clock balance
+
+set block [ord::get_db_block]
+set delay_buffer [lindex $::env(CTS_BUFFERS) 0]
+
+# Clock pin of an instance
+proc clock_pin_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            return $iterm
+        }
+    }
+    error "clock balance: [$inst getName] has no clock pin"
+}
+
+# Mean clock arrival of the top's own registers, midway between the derates
+proc top_mean_arrival {corner} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        if {[get_property [$pin instance] is_macro]} continue
+        lappend arrivals [lindex [clock_arrival $pin $corner] 0]
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Mean clock arrival of the partitions' own registers, each at its pin plus the insertion
+# delay of its view, less the top's mean
+proc partition_offset {partitions corner} {
+    set view_files [expr {$corner eq "slow" ? $::env(MACRO_LIB_FILES) : $::env(FAST_MACRO_LIB_FILES)}]
+    set total 0.0
+    foreach inst $partitions {
+        set master [[$inst getMaster] getName]
+        set view [lsearch -inline -glob $view_files "*/$master.$corner.lib"]
+        if {$view eq ""} {
+            error "clock balance: no $corner view of $master"
+        }
+        set pin [get_pins [$inst getName]/clk]
+        set slew [get_property $pin slew_max_rise]
+        set insertion [expr {([table_value [view_clock_tree_table $view min_clock_tree_path] $slew] \
+            + [table_value [view_clock_tree_table $view max_clock_tree_path] $slew]) / 2}]
+        set total [expr {$total + [lindex [clock_arrival $pin $corner] 0] + $insertion}]
+    }
+    return [expr {$total / [llength $partitions] - [top_mean_arrival $corner]}]
+}
+
+# What a clock net reaches: {partitions registers}
+proc clock_reach {net} {
+    if {[dict exists $::reach [$net getName]]} {
+        return [dict get $::reach [$net getName]]
+    }
+    set partitions 0
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set partitions 1
+        } elseif {[$master isSequential]} {
+            set registers 1
+        } elseif {[string match "BUF*" [$master getName]]} {
+            lassign [clock_reach [[$inst findITerm Y] getNet]] below_partitions below_registers
+            set partitions [expr {$partitions || $below_partitions}]
+            set registers [expr {$registers || $below_registers}]
+        }
+    }
+    dict set ::reach [$net getName] [list $partitions $registers]
+    return [list $partitions $registers]
+}
+
+# Put a buffer ahead of every part of the tree that reaches the top's registers and no
+# partition: on the net itself, or on the registers' pins where a net feeds both
+proc delay_registers {net} {
+    lassign [clock_reach $net] partitions registers
+    if {!$registers} {
+        return 0
+    }
+    if {!$partitions} {
+        insert_buffer -net [$net getName] -buffer_cell $::delay_buffer -buffer_name clk_balance -net_name clk_balance
+        return 1
+    }
+    set heads 0
+    set register_pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+            lappend register_pins [$inst getName]/[[$iterm getMTerm] getName]
+        } elseif {[string match "BUF*" [$master getName]]} {
+            incr heads [delay_registers [[$inst findITerm Y] getNet]]
+        }
+    }
+    if {[llength $register_pins] > 0} {
+        insert_buffer -load_pins [get_pins $register_pins] -buffer_cell $::delay_buffer \
+            -buffer_name clk_balance -net_name clk_balance
+        incr heads
+    }
+    return $heads
+}
+
+# The tree builder balances the partitions' clock pins against the top's registers by the
+# insertion delay of their views, but it can leave the partitions' own registers some 40 to
+# 80 ps after the top's on the extracted wires. Delay the top's registers a buffer at a time
+# while the partitions' mean offset is over half of what the last buffer gave at both corners.
+set partitions [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+set root [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
+set limits {slow 10.0 fast 10.0}
+for {set level 1} {$level <= 4} {incr level} {
+    set before {}
+    set late 1
+    foreach corner {slow fast} {
+        set offset [partition_offset $partitions $corner]
+        dict set before $corner $offset
+        puts [format "clock balance: %s partitions %+.1f ps after the top's registers" $corner $offset]
+        if {$offset <= [dict get $limits $corner]} { set late 0 }
+    }
+    if {!$late} break
+    set ::reach [dict create]
+    set heads [delay_registers [[$root findITerm Y] getNet]]
+    foreach corner {slow fast} {
+        dict set limits $corner [expr {([dict get $before $corner] - [partition_offset $partitions $corner]) / 2}]
+    }
+    puts "clock balance: buffer $level ahead of $heads parts of the tree"
+}
+
+# The north pin registers sit next to the clock root, so the tree builder gives them a chain
+# of some twenty buffers to wait for the run to the south strip. That run is mostly wire, and
+# the extracted wire can be faster than the estimate that the chain was cut to, which leaves
+# the two registers late. Take buffers out of the chain until they are closest to the mean
+# arrival at both corners.
+
+# Registers that the north inputs feed, through the port buffers
+set north_registers {}
+foreach port {rst_n bx0} {
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential]} {
+                lappend north_registers $inst
+            } elseif {[string match "BUF*" [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+}
+if {[llength $north_registers] != 2} {
+    error "clock balance: expected 2 north pin registers, found [llength $north_registers]"
+}
+
+# Trim the chain above each leaf net of the registers
+set means [dict create slow [top_mean_arrival slow] fast [top_mean_arrival fast]]
+set leaf_nets [dict create]
+foreach register $north_registers {
+    set net [[clock_pin_of $register] getNet]
+    if {![dict exists $leaf_nets [$net getName]]} {
+        dict set leaf_nets [$net getName] $register
+    }
+}
+set removed {}
+dict for {leaf_name register} $leaf_nets {
+
+    # Walk up from the leaf through buffers that drive one net with nothing else on it
+    set chain {}
+    set net [$block findNet $leaf_name]
+    while {1} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} break
+        set upstream [[$driver findITerm A] getNet]
+        if {[llength [$upstream getITerms]] != 2} break
+        lappend chain $driver
+        set net $upstream
+    }
+    if {[llength $chain] < 3} {
+        puts "clock balance: $leaf_name has a chain of [llength $chain] buffers, left as it is"
+        continue
+    }
+
+    # Offset of the register from the mean, and the delay of one buffer of the chain
+    set register_pin [get_pins [$register getName]/[[[clock_pin_of $register] getMTerm] getName]]
+    set middle [lindex $chain [expr {[llength $chain] / 2}]]
+    set counts {}
+    foreach corner {slow fast} {
+        set offset [expr {[lindex [clock_arrival $register_pin $corner] 0] - [dict get $means $corner]}]
+        set step [expr {[lindex [clock_arrival [get_pins [$middle getName]/Y] $corner] 0] \
+            - [lindex [clock_arrival [get_pins [$middle getName]/A] $corner] 0]}]
+        lappend counts [expr {$offset / $step}]
+        puts [format "clock balance: %s %s offset %+.1f ps, chain of %d, %.1f ps a buffer" \
+            $leaf_name $corner $offset [llength $chain] $step]
+    }
+
+    # Remove the same number at both corners, the mean of what each asks, and keep the
+    # buffer that drives the leaf
+    set count [expr {int(round(([lindex $counts 0] + [lindex $counts 1]) / 2))}]
+    set count [expr {max(0, min($count, [llength $chain] - 2))}]
+    if {$count > 0} {
+        lappend removed {*}[lmap inst [lrange $chain end-[expr {$count - 1}] end] { $inst getName }]
+    }
+}
+if {[llength $removed] > 0} {
+    remove_buffers $removed
+}
+puts "clock balance: removed [llength $removed] chain buffers $removed"
