@@ -4,8 +4,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-THREADS="${THREADS:-4}"
-LEVELS_PARTITIONS="sector_acc vertex_ranker"
+THREADS="${THREADS:-3}"
+PARTITIONS="sector_acc vertex_ranker"
+LEVELS="sector_acc vertex_ranker siwa_pvf"
 REVISIONS="base final"
 LOG_ROOT=build/ci
 mkdir -p "$LOG_ROOT"
@@ -14,21 +15,46 @@ passed=0
 failed=0
 failed_steps=()
 
-# Run one named step, keep its log, and count the result
-step() {
-    local name="$1"
-    shift
-    local log="$LOG_ROOT/$name.log"
-    local start=$SECONDS
-    echo "ci: $name"
-    if "$@" > "$log" 2>&1; then
+# Count a finished step from its exit code
+account() {
+    local name="$1" rc="$2" seconds="$3"
+    if [ "$rc" = 0 ]; then
         passed=$((passed + 1))
-        echo "ci: $name passed ($((SECONDS - start)) s)"
+        echo "ci: $name passed ($seconds s)"
     else
         failed=$((failed + 1))
         failed_steps+=("$name")
-        echo "ci: $name FAILED ($((SECONDS - start)) s), last lines of $log:"
-        tail -15 "$log" | sed 's/^/    /'
+        echo "ci: $name FAILED ($seconds s), last lines of $LOG_ROOT/$name.log:"
+        tail -15 "$LOG_ROOT/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# Run one named step in the foreground
+step() {
+    local name="$1"
+    shift
+    local start=$SECONDS
+    echo "ci: $name"
+    "$@" > "$LOG_ROOT/$name.log" 2>&1
+    account "$name" $? $((SECONDS - start))
+}
+
+# Start a step in the background; collect it after wait
+background() {
+    local name="$1"
+    shift
+    echo "ci: $name started"
+    ( start=$SECONDS
+      "$@" > "$LOG_ROOT/$name.log" 2>&1
+      echo "$? $((SECONDS - start))" > "$LOG_ROOT/$name.rc" ) &
+}
+
+collect() {
+    local name="$1"
+    if [ -f "$LOG_ROOT/$name.rc" ]; then
+        account "$name" $(cat "$LOG_ROOT/$name.rc")
+    else
+        account "$name" 1 0
     fi
 }
 
@@ -39,72 +65,88 @@ blocked() {
     echo "ci: $1 FAILED, not run: $2"
 }
 
-# A sign-off run passes on SIGNOFF PASS or PARTIAL only
+# A sign-off run passes on SIGNOFF PASS, OPEN or PARTIAL only
 signoff_partial() {
     local out="$1"
     shift
     signoff run "$@" --out "$out" -j "$THREADS" | tee /dev/stderr | tail -1 | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
+rm -f "$LOG_ROOT"/*.rc
+
 # Lock and reference model
 step lock signoff lock
 step model-selftest python3 -m pytest -q tests/test_model.py
 step cases-match-generator python3 tests/gen_cases.py --check
 
-# Bench at every level and revision
-for level in siwa_pvf $LEVELS_PARTITIONS; do
+# Partitions through routing, all four side by side
+for rev in $REVISIONS; do
+    for level in $PARTITIONS; do
+        background "flow-$level-$rev" make finish LEVEL=$level REV=$rev THREADS=$THREADS
+    done
+done
+
+# Bench and mutants at every level while the partitions are laid out
+for level in $LEVELS; do
     for rev in $REVISIONS; do
         step "bench-$level-$rev" signoff_partial "$LOG_ROOT/signoff/$level-$rev" \
             "signoff/$level.toml" -D "revision=$rev" --only lock,design,bench
     done
-done
-
-# Mutants at every level
-for level in siwa_pvf $LEVELS_PARTITIONS; do
     step "mutants-$level" signoff_partial "$LOG_ROOT/signoff/$level-mutants" \
         "signoff/$level.toml" --only mutants
 done
-
-# Partitions to placement, both revisions side by side
+wait
 for rev in $REVISIONS; do
-    for level in $LEVELS_PARTITIONS; do
-        ( make place LEVEL=$level REV=$rev THREADS=$THREADS > "$LOG_ROOT/place-$level-$rev.log" 2>&1
-          echo $? > "$LOG_ROOT/place-$level-$rev.rc" ) &
+    for level in $PARTITIONS; do
+        collect "flow-$level-$rev"
     done
+done
+
+# Top level on the routed partitions' abstracts, both revisions side by side
+for rev in $REVISIONS; do
+    if [ -f "build/sector_acc-$rev/6_final.odb" ] && [ -f "build/vertex_ranker-$rev/6_final.odb" ]; then
+        background "flow-siwa_pvf-$rev" bash -c "make abstracts LEVEL=siwa_pvf REV=$rev && make finish LEVEL=siwa_pvf REV=$rev THREADS=$THREADS"
+    fi
 done
 wait
 for rev in $REVISIONS; do
-    for level in $LEVELS_PARTITIONS; do
-        step "place-$level-$rev" test "$(cat "$LOG_ROOT/place-$level-$rev.rc")" = 0
-    done
-done
-
-# Top level on the partitions' abstracts
-for rev in $REVISIONS; do
-    if [ "$(cat "$LOG_ROOT/place-sector_acc-$rev.rc")" = 0 ] && [ "$(cat "$LOG_ROOT/place-vertex_ranker-$rev.rc")" = 0 ]; then
-        step "abstracts-siwa_pvf-$rev" make abstracts LEVEL=siwa_pvf REV=$rev
-        step "place-siwa_pvf-$rev" make place LEVEL=siwa_pvf REV=$rev THREADS=$((THREADS * 2))
+    if [ -f "build/sector_acc-$rev/6_final.odb" ] && [ -f "build/vertex_ranker-$rev/6_final.odb" ]; then
+        collect "flow-siwa_pvf-$rev"
     else
-        blocked "place-siwa_pvf-$rev" "a partition did not place"
+        blocked "flow-siwa_pvf-$rev" "a partition did not route"
     fi
 done
 
-# Floorplan, scan and constraint targets on every placed level
-for level in $LEVELS_PARTITIONS siwa_pvf; do
+# Every routed level against the flow's bars, floorplan, constraints and own checks
+for level in $LEVELS; do
     for rev in $REVISIONS; do
-        if [ -f "build/$level-$rev/placed.def" ]; then
-            step "floorplan-check-$level-$rev" make check LEVEL=$level REV=$rev
-            step "constraints-$level-$rev" make constraints LEVEL=$level REV=$rev
-            step "early-$level-$rev" signoff_partial "$LOG_ROOT/signoff/$level-$rev.early" \
-                "signoff/$level.toml" -D "revision=$rev" --early "build/$level-$rev/placed.def"
-        else
-            blocked "floorplan-check-$level-$rev" "no placed database"
+        name="$level-$rev"
+        if [ ! -f "build/$name/6_final.odb" ]; then
+            blocked "checks-$name" "no routed database"
+            continue
         fi
+        step "stage-report-$name" python3 scripts/check_stage_report.py "build/$name/reports/6_final.rpt" "$name" signoff/pending
+        step "floorplan-check-$name" make check LEVEL=$level REV=$rev
+        step "constraints-$name" make constraints LEVEL=$level REV=$rev
+        step "fourstate-$name" make fourstate LEVEL=$level REV=$rev
+        step "scanshift-$name" make scanshift LEVEL=$level REV=$rev
+        step "equivalence-$name" make equivalence LEVEL=$level REV=$rev
+        step "early-$name" signoff_partial "$LOG_ROOT/signoff/$name.early" \
+            "signoff/$level.toml" -D "revision=$rev" --early "build/$name/6_final.def"
     done
 done
 
+# Flat timing across the hierarchy
+for rev in $REVISIONS; do
+    if [ -f "build/siwa_pvf-$rev/6_final.odb" ]; then
+        step "flat-timing-$rev" make flat_timing REV=$rev
+    else
+        blocked "flat-timing-$rev" "the top did not route"
+    fi
+done
+
 # Pin and macro placement equal in both revisions
-for level in $LEVELS_PARTITIONS siwa_pvf; do
+for level in $LEVELS; do
     step "revisions-identical-$level" python3 scripts/compare_revisions.py \
         "build/$level-base/placed.def" "build/$level-final/placed.def"
 done
