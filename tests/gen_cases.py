@@ -455,6 +455,26 @@ def build_reassign(k):
     stim.event(tag + 3, slot(2), crowded)
     stim.event(tag + 4, slot(3), physics_event(rng, [100, 120, 80, 90], 4))
 
+    # place 32 peaks in falling sums, five of them plateaus of seven bins that rank first. The
+    # plateaus of candidates 26 and 29, ranked fourth and fifth, share ambiguous entries, and
+    # entries move from candidate 18 to the plateau of 17.
+    wide = (14, 17, 20, 26, 29)
+    bins = {}
+    edge = 20
+    for c in list(range(18)) + list(range(19, 27)) + [29, 27, 28, 30, 31, 18]:
+        edge = bins[{18: 17, 29: 26}[c]] + 10 if c in (18, 29) else edge
+        bins[c] = edge
+        edge += 24
+    spread = []
+    for stream in range(model.STREAMS):
+        tracks = []
+        for c, center in bins.items():
+            width = 7 if c in wide else 1
+            tracks += [track_at(center + step, 3000 - 40 * c) for step in range(width)]
+        rng.shuffle(tracks)
+        spread.append(tracks)
+    stim.event(tag + 5, slot(4), spread)
+
     def check(results):
         for result in results.values():
             d = result.details[2]
@@ -472,6 +492,18 @@ def build_reassign(k):
             pairs = {(e["a"], e["o"]) for e in d["lists"][0]}
             require({(22, 23), (23, 22)} <= pairs and rank[22] < rank[23],
                     "no entries between candidates 22 and 23, moved towards 22")
+            d = result.details[4]
+            rank = {c: position for position, c in enumerate(d["first_order"])}
+            require(d["candidates"] == [bins[c] for c in range(k)] and k == 32,
+                    "the spread event's candidates differ from the plan")
+            require(set(d["second_order"][:8]) >= set(wide)
+                    and sorted(d["first_order"][3:5]) == [26, 29],
+                    "the plateaus do not rank first, or candidates 26 and 29 are not fourth and fifth")
+            pairs = {(e["a"], e["o"]) for entries in d["lists"] for e in entries}
+            require({(26, 29), (29, 26), (18, 17)} <= pairs,
+                    "no entries between candidates 26 and 29, or from 18 to 17")
+            require(d["final_sums"]["c"][29] != d["final_sums"]["c"][25],
+                    "candidates 25 and 29 have equal counts")
             for d in result.details[:2]:
                 candidates = d["candidates"]
                 require({495, 500, 505, 600, 604} <= set(candidates), "planned candidates missing")
@@ -487,7 +519,8 @@ def build_reassign(k):
 
     about = ("Long runs of ambiguous entries on one candidate, some moved and some kept, tracks "
              "equidistant between two candidates, tracks inside three windows, and a crowded event "
-             "whose candidates 20 to 23 rank first, with entries moving from candidate 20 to 21.")
+             "whose candidates 20 to 23 rank first, with entries moving from candidate 20 to 21, "
+             "and a spread event whose candidates 14, 17, 20, 26 and 29 rank first.")
     return stim, check, about
 
 
@@ -612,7 +645,7 @@ def build_config():
     expect()
 
     # packet end at the edge of bx0
-    end_edge = stim.packet(slot(4) - 30, [(0x02, 8), (0x1F, 200), (0x00, 100)])
+    end_edge = stim.packet(slot(4) - 30, [(0x02, 8), (0x1F, 200), (0x18, 16), (0x00, 100)])
     stim.bx0(end_edge)
     stim.event(tag + 5, slot(4), tracks())
     expect(mult_weight={0: 32, 1: 100, 2: 20})
@@ -621,8 +654,12 @@ def build_config():
     stim.bx0(slot(5) + 10)
     stim.event(tag + 6, slot(5), tracks())
     expect()
-    stim.event(tag + 7, slot(6), tracks())
-    expect(window=8, pt_min=100, mult_weight={15: 200})
+
+    # put a vertex of 132 tracks (count class 8, weight 16) behind one of 100 tracks
+    heavy = [track_at(300, 1000) for _ in range(33)]
+    light = [track_at(700, 1000) for _ in range(25)]
+    stim.event(tag + 7, slot(6), [heavy + light, light + heavy, heavy + light, light + heavy])
+    expect(window=8, pt_min=100, mult_weight={15: 200, 8: 16})
 
     def check(results):
         for result in results.values():
@@ -634,6 +671,14 @@ def build_config():
             for name in ("pt_min", "qual_min", "chi2_max", "window", "min_tracks", "mult_weight"):
                 require(any(s[name] != default[name] for s in actual), f"{name} never changes")
             require(end_edge in stim.strobes, "no bx0 at a packet end")
+            last = result.details[-1]
+            default_weight = model.copy_settings(last["settings"])
+            default_weight["mult_weight"][8] = 64
+            revision = next(name for name, value in results.items() if value is result)
+            require(last["gathered"]["c"] == [132, 100] and last["first_order"] == [1, 0]
+                    and model.sort_candidates(model.ranking_keys(last["gathered"], default_weight,
+                                                                 revision)) == [0, 1],
+                    "MULT_WEIGHT 8 does not decide the order of the last event")
             check_rate(result)
 
     about = ("Configuration packets for every register, unused addresses and bits, and bx0 "
@@ -650,6 +695,11 @@ def build_reset():
     stim = Stimulus()
     rng = random.Random(9001)
     tag = 0x10
+
+    # send a whole header-only event in the last 32 edges of the clear time, to be ignored
+    early = ACCEPT - 20
+    for stream in range(model.STREAMS):
+        stim.put(stream, early, header_word(tag - 1), last=True)
 
     # header at the last ignored edge and at the first accepted edge
     stim.send(1, ACCEPT - 1, [(header_word(tag), 0)] + [(t, 0) for t in physics_tracks(rng, 19, [0])]
@@ -697,14 +747,17 @@ def build_reset():
             require(tags == [tag + 1, tag + 4, tag + 6, tag + 7], f"processed tags {tags}")
             require(len(result.resets) == 2, "expected two later resets")
             segments = result.segments
-            require(segments[0].first_tag == tag and segments[1].first_tag == tag + 3
+            require(segments[0].first_tag == tag and ACCEPT - 32 < early < ACCEPT - 1,
+                    "the event inside the clear time was not ignored")
+            require(segments[1].first_tag == tag + 3
                     and segments[2].first_tag == tag + 5, "event F differs from the plan")
             require(segments[2].release_edge == one_edge + 1, "the last reset is not one edge")
             require(result.details[0]["tracks"] == [40, 45, 50, 35], "events slipped after reset")
             check_rate(result)
 
     about = ("Resets in mid-event, during a header sent in reset, and of one edge aimed at the "
-             "vertex words, with headers at the last ignored and first accepted edges.")
+             "vertex words, with an ignored event inside the clear time and headers at the last "
+             "ignored and first accepted edges.")
     return stim, check, about
 
 
