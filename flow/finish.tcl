@@ -86,10 +86,26 @@ foreach corner {slow fast} {
     read_spef -corner $corner $results/6_final.spef
 }
 report_corners 6_final
+# Count the signal nets of two or more pins that carry no wire
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins >= 2 && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+
 set file [open $reports/6_final.rpt a]
 puts $file "router_violations $violations"
+puts $file "unrouted_nets $unrouted"
 close $file
-puts "finish: $violations router violations"
+puts "finish: $violations router violations, $unrouted unrouted nets"
+if {$unrouted > 0} {
+    error "finish: $unrouted signal nets have no wire"
+}
 if {$violations > 0} {
     error "finish: $violations router violations in $violations_file"
 }
