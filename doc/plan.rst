@@ -522,8 +522,14 @@ Macro placement
 The eight histogram banks stand side by side in the accumulator's north-east
 corner, against the ranker-facing (east) edge and nearest the readout path.
 They are not rotated and have their pins to the west, and each bank has a
-channel of about 3.78 um in front of its pins. The channel is narrower than the two
-2 um halos around it, so it has no rows. The four track-buffer banks run down
+channel of 3.784 um in front of its pins. The channel is narrower than the two
+2 um halos around it, so it has no rows. The banks stand 12.144 um apart, a
+whole number of M5 tracks, with every bank's west edge 10 nm east of a track,
+so that every pin meets the routing grid at the same offset. Each pin has only
+one usable via track, so the M6 supply straps are cut over a strip from 1.0 um
+west to 0.3 um east of each bank's pin edge, and the cut straps stay joined
+through the M5 straps. At another offset, two banks left 526 router
+violations against their own supply straps (run 4). The four track-buffer banks run down
 the west edge, mirrored (MY) so that their pins face east into the logic. The
 two ambiguous-list memories are stacked on the north edge beside the track
 buffers, also mirrored. All their pins are on one edge in M4, so a macro is
