@@ -12,42 +12,52 @@ macros, and two revisions: `base`, and `final`, which adds the prompt sum
 
 ![The top level of the base revision after placement](doc/images/siwa_pvf-base-placed.png)
 
-The design is **not signed off**. Every level of both revisions is synthesized
-and placed on its floorplan; clock trees, routing, GDS and the sign-off runs are
-open (see below).
+The design is **not signed off**. Every level of both revisions is routed to
+GDS with no router violation and no setup or hold miss at either corner in the
+flow's own timing, and flat timing of the whole design passes. The sign-off
+command has run whole on vertex_ranker base only (run 6); the other levels'
+whole runs are open (see below).
 
 ## Targets and results
 
-Bench figures are from commit `b7c7a76`, placement figures from `2b7c043` (RTL
-of `8424b79`); the runs are recorded in [runs/](runs/runs.rst).
+Bench figures are from commit `6af6077`, layout figures from the flow of
+`f365e13` (vertex_ranker base from the scratch build described in run 4); the
+runs are recorded in [runs/](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Latency, last track word to last vertex word | at most 832 cycles | 698 (worst pair), both revisions | bench `test=workload`, `test=latency` |
+| Latency, last track word to last vertex word | at most 832 cycles | 698 (worst pair), both revisions | bench `test=latency`, run 2 |
 | Throughput | one event per 576 cycles | 576 cycles per event | bench `test=workload` |
-| Output bit-exact to the reference model | all runs | 12 of 12 runs pass, both revisions | sign-off `bench` at every level |
-| Setup at SS, 5% OCV, 25 ps uncertainty | WNS 0 | placed: worst +72 / +55 ps (sector_acc base/final), +28 / +24 ps (vertex_ranker), +54 / +113 ps (top) | run 3 |
-| Hold, 8 ps uncertainty, SS and FF | no miss | not yet judged (before clock tree) | open |
-| SLVT share per level | at most 35% | 5.0 / 6.2% sector_acc, 13.5 / 15.0% vertex_ranker, 0.7 / 2.0% top | run 3 |
-| Utilization, final revision | 62% accumulator, 60% ranker, after routing | placed: 59.9% and 56.2% | run 3 |
+| Output bit-exact to the reference model | all runs | 12 of 12 runs pass, both revisions | sign-off `bench` |
+| Setup, SS, 5% OCV, 25 ps uncertainty | no miss | worst +17.1 / +14.6 ps sector_acc, +12.6 / +0.01 ps vertex_ranker, +115 / +129 ps top (base / final) | run 4 |
+| Hold, 8 ps uncertainty, SS and FF | no miss | worst +5.9 / +5.8 ps sector_acc, +5.3 / +6.4 ps vertex_ranker, +10.9 / +11.0 ps top | run 4 |
+| Flat timing of the whole design | no miss | setup +17.6 / +19.1 ps, hold +5.5 / +6.1 ps | run 4 |
+| Router violations, unrouted nets | none | 0 at every level | run 4 |
+| SLVT share per level | at most 35% | 5.3 / 6.0% sector_acc, 14.5 / 14.6% vertex_ranker, 1.7 / 1.9% top | run 4 |
+| Utilization, final revision, after routing | 62% accumulator, 60% ranker | 63.2% and 59.5% | run 4 |
 | Die outline | about 1.6:1 | 449.3 x 285.4 um (1.57:1) | run 3 |
 | Channels between partitions | at most 12 um | 6.5, 6.4 and 11.6 um | run 3 |
 | Pins and macros identical in both revisions | identical | identical at every level | `scripts/compare_revisions.py` |
-| Placed cells, base revision | about 315,000 | 250,225 with taps (K = 32, the largest allowed) | run 1 |
-| Static IR drop | 3% in all, 2.5% top and 0.5% per partition | not yet run | open |
+| Placed cells, base revision | about 315,000 | 285,484 with taps after routing (K = 32, the largest allowed) | runs 1 and 4 |
+| Coverage, lines and branches | 90% | at least 99.66% at every level | run 5 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30/20 sector_acc, 27/15 vertex_ranker, 28/19 top | run 5 |
+| Static IR drop | 0.5% per partition, 2.5% top | vertex_ranker base passes its 0.5%; others not yet run | run 6 |
 
 ## What is closed and what is open
 
 Closed: the interface specification, the reference model, the RTL of both
-revisions, the bench (twelve runs, all passing), the constraints of every level and
-mode, the flow to placement at every level, the floorplan and revision checks, and
-mutants at sector_acc (both bars met, four survivors being answered).
+revisions, the bench (twelve runs, all passing), coverage and the mutant bars
+at every level, the constraints of every level and mode, the flow through GDS at
+every level, and the floorplan, revision, reset, scan shift, equivalence and
+flat timing checks.
 
-Open: clock trees, routing, GDS and abstracts from routed partitions; the whole
-`signoff run` at every level; coverage; the scan shift, four-state and flat timing
-scripts; equivalence of the final netlists; IR drop. The base revision's placed
-cell count is 21% below the statement's estimate at the largest K, and the final
-revision adds 26% to the ranker against the statement's 8% (run 1).
+Open:
+
+- Whole `signoff run` of sector_acc and siwa_pvf, and of every final revision.
+- Three ranker mutants that no test reaches yet (signoff/pending).
+- The base revision's placed cell count is 9% below the statement's estimate at
+  the largest K, and the final revision adds 26% to the ranker against the
+  statement's 8% (run 1).
 
 ## Building and testing
 
@@ -61,13 +71,23 @@ The test command, which CI runs:
     make ci
 
 It runs the lock check, the model's self-test, the case check, the bench and
-mutants at every level, the flow to placement of every level and revision, and the
-floorplan, constraint, early sign-off and revision checks.
+mutants at every level, the flow through routing of every level and revision,
+and on every routed level the flow's bars, the floorplan, constraint, reset,
+scan shift, equivalence and early sign-off checks, then flat timing and the
+revision comparison. It ends with a count of passed and failed steps.
 
-One level by stage: `make synth|floorplan|scan|place LEVEL=sector_acc REV=base`
+One level by stage: `make synth|floorplan|scan|place|cts|global_route|detail_route|finish|gds LEVEL=sector_acc REV=base`
 (outputs in `build/LEVEL-REV/`), `make check` and `make constraints` for the
-placed level, `make abstracts LEVEL=siwa_pvf` before the top, and `make image`
-for a picture. The bench by hand is described in [tb/README.rst](tb/README.rst).
+placed level, `make abstracts LEVEL=siwa_pvf` before the top, `make fourstate`,
+`make scanshift` and `make equivalence` on a level's latest netlist,
+`make flat_timing REV=base` for the whole design, and `make image` for a
+picture. The bench by hand is described in [tb/README.rst](tb/README.rst).
+
+`make handoff LEVEL=sector_acc REV=base` collects a level's hand-off views in
+`build/LEVEL-REV/handoff/`: the GDS, the netlist, the parasitics, the DEF, the
+constraints of both modes, and the LEF and the Liberty of each corner from the
+level's abstract. The `signoff` command runs
+on the same files as `signoff run signoff/LEVEL.toml -D revision=REV`.
 
 ## Documents
 
