@@ -121,5 +121,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$old_net ne "NULL"} {
         remove_dead_net $old_net
     }
+
+    # Rename a net that still carries the port's name but no longer reaches the port, as at
+    # a level whose partitions drive the old net, so that no written netlist joins the two
+    set old_net [$block findNet "scan_out\[$chain\]"]
+    if {$old_net ne "NULL" && [$output getNet] ne $old_net} {
+        $old_net rename "scan_chain_${chain}_spliced"
+    }
     puts "scan stitch: chain $chain has [llength $members] flops"
 }
