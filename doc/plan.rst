@@ -638,9 +638,22 @@ Every partition port faces another level, whose clock tree may arrive up to
 40 ps apart from the partition's own. The minimum budget of −40 ps on every
 input and output makes each side keep 40 ps of hold margin of its own, so a
 crossing holds even when the two trees differ by that much. The flat timing
-of the assembled design is to check these paths across the hierarchy, before
-the top's clock tree is built and again after it. That check is not yet
-written.
+of the assembled design (``make flat_timing``) checks these paths across the
+hierarchy with every level's netlist and parasitics. After routing, the worst
+path across a boundary has +170.9 ps of setup and +44.0 ps of hold (run 4).
+
+Timing exception
+~~~~~~~~~~~~~~~~
+
+The top's functional constraints hold one exception: a false path to the
+partitions' ``scan_in`` pins. It is true because every partition's
+``scan_in`` pin reaches only the SI input of the first scan flop of its chain
+(the scan shift check traces every chain from ``scan_out`` back to
+``scan_in`` and fails on any other load), and in functional mode ``scan_en`` is
+held at 0, so each scan flop takes D and never SI. The partitions' timing views
+carry the scan arcs unconditionally, because a view has no case analysis, so
+without the exception the top would time hops that cannot capture anything.
+Shift mode times the same hops without it.
 
 Power
 -----
