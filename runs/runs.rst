@@ -10,35 +10,33 @@ area in um2 (taps left out). Utilization counts cells, taps and macros over the
 core. Records of the runs that decided something are in the files next to this
 one.
 
-===  ===================  =====  =========  ===========  =====  ====  ========  =====  ======  ======  ====  ======  ========
-No.  Level                Rev.   Commit     Stage        WNS    TNS   Hold      Over-  DRC     Cells   Util.  SLVT    Area
-                                                                                flow                   (%)    (%)
-===  ===================  =====  =========  ===========  =====  ====  ========  =====  ======  ======  ====  ======  ========
-1    sector_acc           base   18d19d7    synthesis    n/a    n/a   n/a       n/a    n/a     31,643  n/a   n/a     n/a
-1    sector_acc           final  18d19d7    synthesis    n/a    n/a   n/a       n/a    n/a     37,017  n/a   n/a     n/a
-1    vertex_ranker        base   18d19d7    synthesis    n/a    n/a   n/a       n/a    n/a     86,317  n/a   n/a     n/a
-1    vertex_ranker        final  18d19d7    synthesis    n/a    n/a   n/a       n/a    n/a     108,892 n/a   n/a     n/a
-1    siwa_pvf             base   2b7c043    synthesis    n/a    n/a   n/a       n/a    n/a     2,631   n/a   n/a     n/a
-3    sector_acc           base   18d19d7    placement    +72.2  0     -30.2     n/a    n/a     35,159  54.6  5.0     5,832
-3    sector_acc           final  18d19d7    placement    +55.3  0     -31.8     n/a    n/a     40,619  59.9  6.2     6,771
-3    vertex_ranker        base   18d19d7    placement    +28.4  0     -31.5     n/a    n/a     93,394  44.7  13.5    14,717
-3    vertex_ranker        final  18d19d7    placement    +24.1  0     -31.5     n/a    n/a     120,204 56.2  15.0    18,532
-3    siwa_pvf             base   2b7c043    placement    +53.8  0     +11.0     n/a    n/a     4,260   8.7   0.7     685
-3    siwa_pvf             final  2b7c043    placement    +112.8 0     +11.0     n/a    n/a     4,368   9.0   2.0     713
-4    sector_acc           base   f365e13    routed       +17.1  0     +5.9      0      0       41,388  57.7  5.3     6,379
-4    sector_acc           final  f365e13    routed       +14.6  0     +5.8      0      0       47,195  63.2  6.0     7,353
-4    vertex_ranker        base   0407991    routed       +12.6  0     +5.3      0 (6)  0       104,020 47.4  14.5    15,613
-4    vertex_ranker        final  f365e13    routed       +0.01  0     +6.4      0 (3)  0       132,996 59.5  14.6    19,631
-4    siwa_pvf             base   adad6ba    routed       +71.2  0     +11.2     0      0       5,410   85.7  1.1     773
-4    siwa_pvf             final  f365e13    routed       +128.8 0     +11.0     0      0       5,324   85.7  1.9     769
-===  ===================  =====  =========  ===========  =====  ====  ========  =====  ======  ======  ====  ======  ========
+.. csv-table::
+   :header: "No.", "Level", "Rev.", "Commit", "Stage", "WNS", "TNS", "Hold", "Overflow", "DRC", "Cells", "Util. (%)", "SLVT (%)", "Area"
+
+   "1", "sector_acc", "base", "18d19d7", "synthesis", "n/a", "n/a", "n/a", "n/a", "n/a", "31,643", "n/a", "n/a", "n/a"
+   "1", "sector_acc", "final", "18d19d7", "synthesis", "n/a", "n/a", "n/a", "n/a", "n/a", "37,017", "n/a", "n/a", "n/a"
+   "1", "vertex_ranker", "base", "18d19d7", "synthesis", "n/a", "n/a", "n/a", "n/a", "n/a", "86,317", "n/a", "n/a", "n/a"
+   "1", "vertex_ranker", "final", "18d19d7", "synthesis", "n/a", "n/a", "n/a", "n/a", "n/a", "108,892", "n/a", "n/a", "n/a"
+   "1", "siwa_pvf", "base", "2b7c043", "synthesis", "n/a", "n/a", "n/a", "n/a", "n/a", "2,631", "n/a", "n/a", "n/a"
+   "3", "sector_acc", "base", "18d19d7", "placement", "+72.2", "0", "-30.2", "n/a", "n/a", "35,159", "54.6", "5.0", "5,832"
+   "3", "sector_acc", "final", "18d19d7", "placement", "+55.3", "0", "-31.8", "n/a", "n/a", "40,619", "59.9", "6.2", "6,771"
+   "3", "vertex_ranker", "base", "18d19d7", "placement", "+28.4", "0", "-31.5", "n/a", "n/a", "93,394", "44.7", "13.5", "14,717"
+   "3", "vertex_ranker", "final", "18d19d7", "placement", "+24.1", "0", "-31.5", "n/a", "n/a", "120,204", "56.2", "15.0", "18,532"
+   "3", "siwa_pvf", "base", "2b7c043", "placement", "+53.8", "0", "+11.0", "n/a", "n/a", "4,260", "8.7", "0.7", "685"
+   "3", "siwa_pvf", "final", "2b7c043", "placement", "+112.8", "0", "+11.0", "n/a", "n/a", "4,368", "9.0", "2.0", "713"
+   "4", "sector_acc", "base", "f365e13", "routed", "+17.1", "0", "+5.9", "0", "0", "41,388", "57.7", "5.3", "6,379"
+   "4", "sector_acc", "final", "f365e13", "routed", "+14.6", "0", "+5.8", "0", "0", "47,195", "63.2", "6.0", "7,353"
+   "4", "vertex_ranker", "base", "0407991", "routed", "+12.6", "0", "+5.3", "0 (6)", "0", "104,020", "47.4", "14.5", "15,613"
+   "4", "vertex_ranker", "final", "f365e13", "routed", "+0.01", "0", "+6.4", "0 (3)", "0", "132,996", "59.5", "14.6", "19,631"
+   "4", "siwa_pvf", "base", "adad6ba", "routed", "+71.2", "0", "+11.2", "0", "0", "5,410", "85.7", "1.1", "773"
+   "4", "siwa_pvf", "final", "f365e13", "routed", "+128.8", "0", "+11.0", "0", "0", "5,324", "85.7", "1.9", "769"
 
 Routed rows give the worse of the two corners for hold (the fast one), and in
 brackets the global router's edges that go over the derated capacity while the
 real capacity holds. Hold before the clock tree is not repaired, so the
-negative hold figures of the
-partition rows are expected; their -30 to -32 ps come from the -40 ps
-minimum-delay port budgets. The top's hold is at the slow corner; at the fast
+negative hold figures of the placed partition rows are expected; their -30 to
+-32 ps come from the -40 ps minimum-delay port budgets. The placed top's hold
+is at the slow corner; at the fast
 corner it reads -0.3 ps (base) and -0.5 ps (final) at the bx0, rst_n and trk3
 pin registers. The top's utilization counts the rows of the strip and the north
 rows only.
