@@ -21,6 +21,16 @@ A measured figure names the run that measured it, and the run records are in
 ``runs/``. Where a figure still rests on an estimate (the static IR drop, the
 SRAMs' power, and timing on the typical-only SRAM views), it says so.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b7c7a76``, the last commit that changed ``rtl/``.
+The first complete layout and sign-off pass of every level (runs 4 to 8) called
+for no further change of the RTL: what they found is in the layout and the
+tests. From the freeze on, a change of the RTL needs a reason from a report,
+a review or a failing test, recorded in ``runs/``, and coverage runs in CI with
+the bench and the mutants.
+
 Levels and names
 ----------------
 

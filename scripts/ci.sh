@@ -94,6 +94,8 @@ for level in $LEVELS; do
     done
     step "mutants-$level" signoff_partial "$LOG_ROOT/signoff/$level-mutants" \
         "signoff/$level.toml" --only mutants
+    step "coverage-$level" signoff_partial "$LOG_ROOT/signoff/$level-coverage" \
+        "signoff/$level.toml" --only coverage
 done
 wait
 for rev in $REVISIONS; do

@@ -15,8 +15,8 @@ macros, and two revisions: `base`, and `final`, which adds the prompt sum
 The design is **not signed off**. Every level of both revisions is routed to
 GDS with no router violation and no setup or hold miss at either corner in the
 flow's own timing, and flat timing of the whole design passes. The sign-off
-command has run whole on vertex_ranker base only (run 6); the other levels'
-whole runs are open (see below).
+command's checks have run on vertex_ranker base (runs 6 and 7) and sector_acc
+base (run 8); the top's whole run is open (see below).
 
 ## Targets and results
 
@@ -44,6 +44,9 @@ runs are recorded in [runs/](runs/runs.rst).
 | Static IR drop | 0.5% per partition, 2.5% top | vertex_ranker base passes its 0.5%; others not yet run | run 6 |
 
 ## What is closed and what is open
+
+The RTL is frozen at commit `b7c7a76` (see the plan); CI runs coverage with the
+bench and the mutants from then on.
 
 Closed: the interface specification, the reference model, the RTL of both
 revisions, the bench (twelve runs, all passing), coverage and the mutant bars
