@@ -13,35 +13,38 @@ macros, and two revisions: `base`, and `final`, which adds the prompt sum
 ![The top level of the base revision after placement](doc/images/siwa_pvf-base-placed.png)
 
 The design is **not signed off**. Every level of both revisions is routed to
-GDS with no router violation and no setup or hold miss at either corner in the
-flow's own timing, and flat timing of the whole design passes. The sign-off
-command's checks have run on vertex_ranker base (runs 6 and 7) and sector_acc
-base (run 8); the top's whole run is open (see below).
+GDS with no router violation and no setup or hold miss at either corner, and
+flat timing of the whole design passes. The sign-off command ran whole on
+sector_acc base (run 8: 26 checks pass, IR drop fails) and on the top's base
+revision (run 9: every check that reported passes but IR drop); vertex_ranker
+base passed every check that reported in runs 6 and 7, but no single run of it
+finished. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Bench figures are from commit `6af6077`, layout figures from the flow of
-`f365e13` (vertex_ranker base from the scratch build described in run 4); the
-runs are recorded in [runs/](runs/runs.rst).
+`f365e13` (vertex_ranker base of `0407991` and the top's base of `adad6ba`, as
+the run table gives), sign-off figures from runs 6 to 9; the runs are recorded
+in [runs/](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Latency, last track word to last vertex word | at most 832 cycles | 698 (worst pair), both revisions | bench `test=latency`, run 2 |
 | Throughput | one event per 576 cycles | 576 cycles per event | bench `test=workload` |
-| Output bit-exact to the reference model | all runs | 12 of 12 runs pass, both revisions | sign-off `bench` |
-| Setup, SS, 5% OCV, 25 ps uncertainty | no miss | worst +17.1 / +14.6 ps sector_acc, +12.6 / +0.01 ps vertex_ranker, +115 / +129 ps top (base / final) | run 4 |
-| Hold, 8 ps uncertainty, SS and FF | no miss | worst +5.9 / +5.8 ps sector_acc, +5.3 / +6.4 ps vertex_ranker, +10.9 / +11.0 ps top | run 4 |
-| Flat timing of the whole design | no miss | setup +17.6 / +19.1 ps, hold +5.5 / +6.1 ps | run 4 |
+| Output bit-exact to the reference model | all runs | 12 of 12 runs pass, both revisions, RTL and gate netlists | sign-off `bench`, `gatesim` |
+| Setup, SS, 5% OCV, 25 ps uncertainty | no miss | worst +17.1 / +14.6 ps sector_acc, +12.6 / +0.01 ps vertex_ranker, +71 / +129 ps top (base / final); sign-off slack passes on every base level | runs 4, 6, 8, 9 |
+| Hold, 8 ps uncertainty, SS and FF | no miss | worst +5.9 / +5.8 ps sector_acc, +5.3 / +6.4 ps vertex_ranker, +11.2 / +11.0 ps top | run 4 |
+| Flat timing of the whole design | no miss | setup +19.3 / +19.1 ps, hold +5.3 / +6.1 ps | runs 4 and 7 |
 | Router violations, unrouted nets | none | 0 at every level | run 4 |
-| SLVT share per level | at most 35% | 5.3 / 6.0% sector_acc, 14.5 / 14.6% vertex_ranker, 1.7 / 1.9% top | run 4 |
+| SLVT share per level | at most 35% | 5.3 / 6.0% sector_acc, 14.5 / 14.6% vertex_ranker, 1.1 / 1.9% top | run 4 |
 | Utilization, final revision, after routing | 62% accumulator, 60% ranker | 63.2% and 59.5% | run 4 |
 | Die outline | about 1.6:1 | 449.3 x 285.4 um (1.57:1) | run 3 |
 | Channels between partitions | at most 12 um | 6.5, 6.4 and 11.6 um | run 3 |
 | Pins and macros identical in both revisions | identical | identical at every level | `scripts/compare_revisions.py` |
-| Placed cells, base revision | about 315,000 | 285,484 with taps after routing (K = 32, the largest allowed) | runs 1 and 4 |
+| Placed cells, base revision | about 315,000 | 286,917 with taps after routing (K = 32, the largest allowed) | runs 1, 4 and 7 |
 | Coverage, lines and branches | 90% | at least 99.66% at every level | run 5 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30/20 sector_acc, 27/15 vertex_ranker, 28/19 top | run 5 |
-| Static IR drop | 0.5% per partition, 2.5% top | vertex_ranker base passes its 0.5%; others not yet run | run 6 |
+| Static IR drop | 0.5% per partition, 2.5% top | vertex_ranker 0.5% passes; sector_acc 2.25% and top 5.24% fail | runs 6, 8, 9 |
 
 ## What is closed and what is open
 
@@ -56,10 +59,15 @@ flat timing checks.
 
 Open:
 
-- Whole `signoff run` of sector_acc and siwa_pvf, and of every final revision.
-- Three ranker mutants that no test reaches yet (signoff/pending).
-- The base revision's placed cell count is 9% below the statement's estimate at
-  the largest K, and the final revision adds 26% to the ranker against the
+- Static IR drop: sector_acc 2.25% against its 0.5% (run 8), and the top 5.24%
+  against its 2.5% (run 9). Run 10 has a trial grid for sector_acc at 0.36% by
+  the project's estimate, not yet in the flow.
+- A finished whole `signoff run` of vertex_ranker, of the top with the
+  partitions' runs passing (`levels`), and of every final revision; the
+  records in `runs/signoff.csv`.
+- Three ranker mutants that no test reaches yet (the bars are met).
+- The base revision's placed cell count is 9% below the statement's estimate
+  at the largest K, and the final revision adds 26% to the ranker against the
   statement's 8% (run 1).
 
 ## Building and testing
