@@ -10,7 +10,7 @@ levels (four `sector_acc`, one `vertex_ranker`, the top `siwa_pvf`) with 56 SRAM
 macros, and two revisions: `base`, and `final`, which adds the prompt sum
 (define `SIWA_PROMPT_SUM`).
 
-![The top level of the base revision after placement](doc/images/siwa_pvf-base-placed.png)
+![The top level of the base revision after routing](doc/images/siwa_pvf-base-routed.png)
 
 The design is **not signed off**. Every level of both revisions is routed to
 GDS with no router violation and no setup or hold miss at either corner, and
