@@ -11,9 +11,11 @@ new layout::
     signoff run signoff/vertex_ranker.toml --only structure,drc,clocks,sdc,constrained,exceptions,mutants
 
 ``structure`` passed (7 of 7 items; the 114 unread inputs listed with their
-reasons, no net with two drivers). The other checks were still running, DRC
-on its windows and the mutant runs beside the CI run and two other sign-off
-runs, when this record was written; their results are not part of it.
+reasons, no net with two drivers), ``drc`` passed (3 of 3 items, after 88
+minutes beside the CI run and two other sign-off runs) and ``mutants`` passed
+(2 of 2 items). ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` had not
+reported when this record was written; the early check of the same layout in
+CI passes ``sdc``, ``constrained`` and ``exceptions`` with ideal clocks.
 
 What this leaves open: no single sign-off run of vertex_ranker has finished.
 Run 6 passed 19 checks on the older layout, and this run covers the rest only
