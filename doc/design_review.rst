@@ -125,8 +125,12 @@ revisions. Flow checks are named by what they run, and the run records in
        The bumps are modelled as a checkerboard on a 20 um step, 40 um apart
        along each axis for each rail, each feeding the M9 straps of its rail
        under its pad. On the final outline the SRAMs draw about 2.35 W/mm2,
-       and the scaled estimate is 1.2 to 2.5%.
-     - Sign-off's IR-drop check at every level.
+       and the scaled estimate is 1.2 to 2.5%. Sign-off loads a macro at
+       the middles of its supply pins, so the accumulator has M5 straps on
+       the middle of each ambiguous list and the top has M8 straps every
+       5 um (run 11).
+     - Sign-off's IR-drop check at every level (runs 8, 9, 11 and the
+       whole runs after them).
    * - 11
      - A flop-to-flop path across a 12 um channel has about 20 ps of hold
        margin at the fast corner, while the blocks' timing views can differ

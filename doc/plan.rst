@@ -671,11 +671,13 @@ Power
 =================  ===============  =================================  ===================  ========
 Level              Rails            Straps                             Supply pins or feed  IR share
 =================  ===============  =================================  ===================  ========
-``sector_acc``     M1, M2           M5, M6 at a 5.4 um pitch, with     M6                   0.5%
-                                    M5 crossing every macro
+``sector_acc``     M1, M2           M5 at 1.8 um, M6 at 2.7 um, with   M6                   0.5%
+                                    M5 crossing every macro; wide M5
+                                    pairs every 0.9 um over each
+                                    ambiguous list
 ``vertex_ranker``  M1, M2           M5, M6 at a 5.4 um pitch           M6                   0.5%
 ``siwa_pvf``       M1, M2 in its    M7 0.544 um wide at 10.8 um,       M9, fed by the       2.5%
-                   own rows, with   M8 1.6 um at 20 um, M9 1.6 um      bumps
+                   own rows, with   M8 1.5 um at 5 um, M9 1.6 um       bumps
                    via stacks to    at 8 um, over the whole die
                    M7
 =================  ===============  =================================  ===================  ========
@@ -695,17 +697,16 @@ partition. The top takes the larger share because it carries the whole die's
 current to the bumps, while a partition only spreads its own current from its
 M6 pins to nearby rails.
 
-The drop has not been run yet, and the following is an estimate. Every SRAM
-macro is taken at 3 mW, so an accumulator's 14 macros draw 42 mW on
-0.0178 mm2, about 2.35 W/mm2 from the SRAMs alone. The drop of a grid fed at
-points grows with the current density and with the square of the feed pitch.
-The design review (``doc/design_review.rst``) starts from the kit's figure of
-1.3 to 2.7% at 1.6 W/mm2 with feeds 50 um apart. At 2.35 W/mm2 with feeds
-40 um apart that is (2.35 / 1.6) x (40 / 50)^2 = 0.94 times as much, 1.2 to
-2.5%, which reaches the top's 2.5% at its upper end. The checkerboard gives
-each rail one bump per 800 um2, half the area of a square grid of 40 um, so
-this figure errs high. The logic adds to it with the activity of the workload
-run, and sign-off's IR-drop check at every level gives the figure.
+The sign-off drop check loads a macro at the middle of each of its supply pin
+shapes, and that sets the grids above. Every SRAM macro is taken at its
+Liberty power plus the 3 mW of the specification, 6.6 mW for a track buffer or
+an ambiguous list and 10.0 mW for a histogram bank. An ambiguous list is only
+6 um tall, so its 6.6 mW enters at the middles of nine thin M4 pins a rail,
+and it needs M5 straps on its middle and close on either side. At the top,
+each partition's current enters at the middles of its M6 pins, that is along
+the partition's centre line, and the dense M8 straps carry it sideways to the
+M9 straps under the bumps. Run 11 (``runs/011-ir-drop-grids.rst``) gives the
+estimates and the sign-off runs give the final figures.
 
 Vt mix
 ------

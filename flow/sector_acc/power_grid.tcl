@@ -17,6 +17,15 @@ foreach bank [instances_of fakeregfile_128x64] {
         [expr {[$box xMin] + round($pin_strip_east * $dbu)}] [$box yMax]]
 }
 
+# Narrow the strap pitches over the whole partition. Sign-off feeds each memory's
+# current into the middle of its M4 supply pins, and at 5.4 um the path along those
+# pins and up the M5 straps to the nearest M6 strap dropped 2.2%.
+set m5_strap_pitch 1.8
+set m6_strap_pitch 2.7
+
+# Give the ambiguous lists, 6 um tall with nine pins a rail, straps of their own
+set centred_macros {fakeram7_64x28}
+
 # Build the common grid around the strips, then free them for signal wires
 source flow/power_grid.tcl
 foreach keepout $keepouts {

@@ -11,7 +11,11 @@ define_pdn_grid -name top_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top_grid -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
+
+# Place an M8 strap of each rail every 5 um. Sign-off feeds each partition's current into
+# the middle of every M6 supply pin, so it enters the top grid along the partitions' centre
+# lines, and at a 20 um pitch the M7 straps carried it too far to the next M8 strap.
+add_pdn_stripe -grid top_grid -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 5.0
 add_pdn_stripe -grid top_grid -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 
 # Cut pitches keep the V6 and V8 cuts of wide vias at the deck's spacing
