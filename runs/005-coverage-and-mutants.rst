@@ -52,13 +52,13 @@ vertex_ranker   92      No output changes: the second sort's unit on entries
                         13 and 14 orders places that are never sent.
 vertex_ranker   105     No output changes: the gather's word index, not
                         cleared in idle, wraps to 0 after exactly K words.
-vertex_ranker   28      Open: needs two first keys within 16 of each other
-                        with a multiplicity weight that is not a multiple of
-                        32.
-vertex_ranker   98      Open: needs candidate 20 among the first eight of a
-                        parity-0 event while the next event gathers.
-vertex_ranker   104     Open: needs equal first keys meeting an odd number of
-                        times at entries 3 and 4 of the sort.
+vertex_ranker   28      Caught by ``test=ties`` (run 12): twins 542 and 550
+                        with equal keys and bit 4 set, 542 passing from
+                        entry 13 to 14 before it meets 550.
+vertex_ranker   98      Caught by ``test=latency`` (run 12): a wide vertex
+                        at bin 600 is candidate 20 and among the eight sent.
+vertex_ranker   104     Caught by ``test=ties`` (run 12): twins 462 and 470
+                        meet at entries 3 and 4 on nine odd steps.
 siwa_pvf        8       No output changes: the gather sees only the AND of the
                         four sum_last inputs, and every accumulator sends
                         exactly K words per start in the same cycles.
@@ -70,6 +70,5 @@ siwa_pvf        109     No output changes: it alters the parity-1 sum copies
                         all K entries before they are read.
 ==============  ======  ===================================================
 
-The three open ranker survivors still want a better test; they are listed in
-signoff/pending as a miss of the project's own, although the ranker meets both
-bars.
+Run 12 (``runs/012-ranker-mutant-tests.rst``) answered the three ranker
+survivors that no test reached; the ranker then catches 28 of 30 and 17 of 20.

@@ -30,6 +30,10 @@ one.
    "4", "vertex_ranker", "final", "f365e13", "routed", "+0.01", "0", "+6.4", "0 (3)", "0", "132,996", "59.5", "14.6", "19,631"
    "4", "siwa_pvf", "base", "adad6ba", "routed", "+71.2", "0", "+11.2", "0", "0", "5,410", "85.7", "1.1", "773"
    "4", "siwa_pvf", "final", "f365e13", "routed", "+128.8", "0", "+11.0", "0", "0", "5,324", "85.7", "1.9", "769"
+   "11", "sector_acc", "base", "ea3df5c", "routed", "+13.1", "0", "+6.0", "0 (4)", "0", "41,882", "57.9", "6.4", "6,413"
+   "11", "sector_acc", "final", "ea3df5c", "routed", "+11.7", "0", "+6.0", "0 (5)", "0", "47,248", "63.2", "7.3", "7,358"
+   "11", "siwa_pvf", "base", "ea3df5c", "routed", "+135.4", "0", "+11.1", "0", "0", "5,007", "85.7", "1.2", "741"
+   "11", "siwa_pvf", "final", "ea3df5c", "routed", "+110.2", "0", "+11.1", "0", "0", "5,517", "85.7", "0.3", "775"
 
 Routed rows give the worse of the two corners for hold (the fast one), and in
 brackets the global router's edges that go over the derated capacity while the

@@ -192,12 +192,58 @@ def check_rate(result):
         slot_start = earliest
 
 
+def first_sort_steps(keys, k):
+    """Entries of the first sort after each step: K steps of odd-even transposition, even pairs
+    first, where a key moves up only on a strict win."""
+    keys = list(keys) + [-1] * (k - len(keys))
+    entries = list(range(k))
+    steps = [list(entries)]
+    for step in range(k):
+        for i in range(step & 1, k - 1, 2):
+            if keys[entries[i + 1]] > keys[entries[i]]:
+                entries[i], entries[i + 1] = entries[i + 1], entries[i]
+        steps.append(list(entries))
+    return steps
+
+
 # Runs
+
+WIDE_BIN = 600
+
+
+def add_wide_vertex(rng, streams, center, index):
+    """Put a wide vertex at center whose peak sum comes index-th, keeping the stream lengths."""
+    # clear the vertex and every window that reaches it
+    kept = []
+    for tracks in streams:
+        far = [t for t in tracks if abs(model.z_bin(model.track_fields(t)["z0"]) - center) > 13]
+        kept.append(far[:len(tracks) - 13])
+
+    # take a peak sum between those of the rest's peaks index - 1 and index
+    settings = model.default_settings()
+    histograms = [model.stream_histogram(model.prepare_tracks([model.track_fields(t) for t in tracks],
+                                                              settings)) for tracks in kept]
+    sums, counts = model.combine_histograms(histograms)
+    peak_sums = sorted((sums[b] for b in model.find_peaks(sums, counts, 1)), reverse=True)
+    pt = next(pt for pt in range(64, 16384) if 4 * model.track_weight(pt) > peak_sums[index])
+    require(4 * model.track_weight(pt) < peak_sums[index - 1], "no pt puts the wide vertex in place")
+
+    # one track per stream and bin, rising over six bins to the peak and flat for six after it
+    for tracks in kept:
+        for distance in range(-6, 7):
+            track = track_at(center + distance, pt - 8 * max(0, -distance))
+            tracks.insert(rng.randint(0, len(tracks)), track)
+    return kept
+
 
 def latency_pair(stim, tag, start):
     """Full event that ends its slot, then 64 ambiguous tracks per stream early in the next."""
     rng = random.Random(7001)
     full = physics_event(rng, [512] * 4, 6)
+
+    # Make candidate 20 one of the eight sent. Its vertex word is still to leave when the
+    # second event's sums are gathered into the other parity's copy.
+    full = add_wide_vertex(rng, full, WIDE_BIN, 20)
     first_ends = stim.event(tag, start + 62, full)
 
     rng = random.Random(7002)
@@ -272,12 +318,15 @@ def build_latency():
             details = result.details
             require(len(details) == 3, "expected three events")
             check_latency_pair(details[0], details[1], result.event_edges[0], result.event_edges[1])
+            require(details[0]["candidates"][20] == WIDE_BIN and 20 in details[0]["second_order"][:8],
+                    "candidate 20 of the full event is not sent")
             require(stat(details[1], "listed") == 256, "the lists are not full")
             require(details[1]["moved"] > 0, "no reassignment in the second event")
             check_rate(result)
 
-    about = ("Worst-case latency pair: a full event ending its slot, then 64 ambiguous tracks per "
-             "stream early in the next slot, then one ordinary event.")
+    about = ("Worst-case latency pair: a full event ending its slot, with a wide vertex as its "
+             "candidate 20 among the eight sent, then 64 ambiguous tracks per stream early in the "
+             "next slot, then one ordinary event.")
     return stim, check, about
 
 
@@ -569,9 +618,48 @@ def build_ties(k):
     stim.bx0(slot(3) - 10)
     stim.event(tag + 4, slot(3), [[track_at(300, 784)] * 25 + [track_at(700, 716)] * 30] * 4)
 
+    # two pairs of twin vertices 8 bins apart with equal first keys, each sharing ambiguous tracks.
+    # Wide plateaus of low peak sum rank first, so the sort brings twins 462 and 470 to entries 3
+    # and 4 late, and moves twin 542 from entry 13 to 14. MULT_WEIGHT 0 of 100 sets bit 4 of the
+    # keys of 542 and 550.
+    stim.packet(slot(4) - 30, [(0x10, 100)])
+    stim.bx0(slot(4) - 10)
+
+    def plateau(bin_, pt):
+        return [track_at(bin_ + step, pt) for step in range(7)]
+
+    def twins(bin_, pt):
+        return ramp(bin_, [3, 2, 1], pt) + ramp(bin_ + 8, [3, 2, 1], pt)
+
+    shapes = [plateau(20, 2400)] + [[track_at(60 + 40 * n, 2200 - 40 * n)] for n in range(9)]
+    shapes += [plateau(420, 1800), twins(462, 1000), [track_at(500, 1620)], twins(542, 880),
+               plateau(580, 1400)]
+    meeting = [track for shape in shapes for track in shape]
+    rng.shuffle(meeting)
+    stim.event(tag + 5, slot(4), [meeting[stream::4] for stream in range(model.STREAMS)])
+
+    def check_meeting(d):
+        require(d["settings"]["mult_weight"][0] == 100, "MULT_WEIGHT 0 is not 100")
+        keys, order = d["first_keys"], d["first_order"]
+        a, b, x, y = (d["candidates"].index(bin_) for bin_ in (462, 470, 542, 550))
+        require(keys[a] == keys[b] and order[3:5] == [a, b], "twins 462 and 470 do not rank third and fourth")
+        steps = first_sort_steps(keys, k)
+        meetings = [n for n in range(1, k, 2) if steps[n][3:5] == [a, b]]
+        require(len(meetings) % 2 == 1, "twins 462 and 470 meet at entries 3 and 4 an even number of times")
+        require(keys[x] == keys[y] and keys[x] & 16, "twins 542 and 550 have unequal keys or bit 4 clear")
+        moves = [n for n in range(1, k, 2) if steps[n][13] == x and steps[n + 1][14] == x]
+        require(moves, "twin 542 does not pass from entry 13 to 14")
+        later = [n for n in range(moves[0] + 1, k)
+                 if any({steps[n][i], steps[n][i + 1]} == {x, y} for i in range(n & 1, k - 1, 2))]
+        require(later, "twins 542 and 550 do not meet after 542 passes entry 13")
+        pairs = {(e["a"], e["o"]) for entries in d["lists"] for e in entries}
+        require({(a, b), (b, a), (x, y), (y, x)} <= pairs, "the twins share no ambiguous tracks")
+        require({a, b, x, y} <= set(d["second_order"][:8]), "a twin is not sent")
+
     def check(results):
         for result in results.values():
-            twin, crowd, keys, classes = result.details
+            twin, crowd, keys, classes, meeting = result.details
+            check_meeting(meeting)
             settings = twin["settings"]
             require(settings["mult_weight"][:2] == [128, 64] and settings["pt_min"] == 64,
                     "the packet did not set MULT_WEIGHT 0 alone")
@@ -595,8 +683,9 @@ def build_ties(k):
             check_rate(result)
 
     about = ("Equal bin sums, equal keys from twin vertices and from the multiplicity weight, "
-             "more peaks than K with equal sums at the K boundary, and equal keys across count "
-             "classes 6 and 7.")
+             "more peaks than K with equal sums at the K boundary, equal keys across count "
+             "classes 6 and 7, and twins with equal keys that the first sort brings together late "
+             "or passes from entry 13 to 14, sharing ambiguous tracks.")
     return stim, check, about
 
 
