@@ -2,6 +2,10 @@ include = ["signoff/siwa_pvf.limits.toml", "signoff/siwa_pvf.power.toml"]
 name = "siwa_pvf-$revision"
 design = "designs/siwa_pvf-$revision.json"
 
+# The constraint audits time every port of the level in one session and ran past
+# the default hour on the ranker's 1,744 ports (run 13)
+patience = 3
+
 [vars]
 revision = "base"
 

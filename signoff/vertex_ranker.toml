@@ -2,6 +2,10 @@ include = ["signoff/vertex_ranker.limits.toml", "signoff/vertex_ranker.$revision
 name = "vertex_ranker-$revision"
 design = "designs/vertex_ranker-$revision.json"
 
+# The constraint audits time every port of the level in one session and ran past
+# the default hour on the ranker's 1,744 ports (run 13)
+patience = 3
+
 [vars]
 revision = "base"
 
