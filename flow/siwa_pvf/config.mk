@@ -51,5 +51,5 @@ export PRE_PLACE_SCRIPT := flow/siwa_pvf/pin_registers.tcl
 # Clock tree: the root goes in the north rows below the clock pin
 PRE_CTS_SCRIPT := flow/siwa_pvf/clock_root.tcl
 
-# Finish: the clock is balanced on the extracted wires
-POST_ROUTE_SCRIPT := flow/siwa_pvf/clock_balance.tcl
+# Finish: the clock is balanced and long nets are buffered on the extracted wires
+POST_ROUTE_SCRIPT := flow/siwa_pvf/post_route.tcl

@@ -1,4 +1,4 @@
-# Clock balance
+# Top edits on the routed wires
 
 set block [ord::get_db_block]
 set delay_buffer [lindex $::env(CTS_BUFFERS) 0]
@@ -207,3 +207,97 @@ if {[llength $removed] > 0} {
     remove_buffers $removed
 }
 puts "clock balance: removed [llength $removed] chain buffers $removed"
+
+# Where the chain is too short to trim, a north register can still come late by the long
+# wire from the south strip. Hang it on the clock net within 80 um of it whose driver's
+# output arrives closest to the mean at both corners, and take out the buffers that then
+# drive nothing.
+proc tree_drivers {net} {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match "BUF*" [[$inst getMaster] getName]]} {
+            lappend drivers $inst {*}[tree_drivers [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $drivers
+}
+proc mean_error {pin means} {
+    set error 0.0
+    foreach corner {slow fast} {
+        set error [expr {$error + abs([lindex [clock_arrival $pin $corner] 0] - [dict get $means $corner])}]
+    }
+    return $error
+}
+set means [dict create slow [top_mean_arrival slow] fast [top_mean_arrival fast]]
+set reach [expr {80 * [$block getDbUnitsPerMicron]}]
+foreach register $north_registers {
+    set tree [tree_drivers [[$root findITerm Y] getNet]]
+    set clock_iterm [clock_pin_of $register]
+    set old_net [$clock_iterm getNet]
+    lassign [$register getLocation] register_x register_y
+    set best_net ""
+    set best_error [expr {[mean_error [get_pins [$register getName]/CLK] $means] - 5.0}]
+    foreach driver $tree {
+        lassign [$driver getLocation] driver_x driver_y
+        if {abs($driver_x - $register_x) + abs($driver_y - $register_y) > $reach} continue
+        set error [mean_error [get_pins [$driver getName]/Y] $means]
+        if {$error < $best_error} {
+            set best_error $error
+            set best_net [[$driver findITerm Y] getNet]
+        }
+    }
+    if {$best_net eq "" || $best_net eq $old_net} {
+        puts "clock balance: [$register getName] stays on [$old_net getName]"
+        continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $best_net
+    puts [format "clock balance: %s moved from %s to %s, %.1f ps from the mean over both corners" \
+        [$register getName] [$old_net getName] [$best_net getName] $best_error]
+
+    # Remove the buffers left driving nothing
+    set net $old_net
+    while {[llength [$net getITerms]] == 1} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if {![string match "BUF*" [[$driver getMaster] getName]]} break
+        set upstream [[$driver findITerm A] getNet]
+        puts "clock balance: removed [$driver getName], which drove nothing"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
+# Buffer each net that a partition drives over more than 200 um, next to the driving pin.
+# The scan hops from the ranker's south edge to the north-east accumulator run about
+# 290 um with no cell on them and broke the partition pins' slew limit on the extracted
+# wires, where the estimate before routing was within it.
+set buffered 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set reach 0
+    foreach load $loads {
+        lassign [$load getAvgXY] found load_x load_y
+        set reach [expr {max($reach, abs($load_x - $driver_x) + abs($load_y - $driver_y))}]
+    }
+    if {$reach <= 200 * [$block getDbUnitsPerMicron]} continue
+    set dbu [$block getDbUnitsPerMicron]
+
+    # The floorplan keeps nets between partitions from repair, so that no cell lands in a
+    # channel; this buffer is legalized into the nearest row
+    $net setDoNotTouch 0
+    insert_buffer -net [$net getName] -buffer_cell $delay_buffer \
+        -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+        -buffer_name long_hop -net_name long_hop
+    incr buffered
+}
+puts "long hops: $buffered nets buffered next to their partition pins"
