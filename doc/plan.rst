@@ -399,6 +399,15 @@ slow corner. The ranker's tree is about 60 ps (slow) and 40 ps (fast) deeper
 than the accumulator's, and the top's tree must take up that difference at
 the partitions' clock pins.
 
+At the top, the flow balances the tree again on the extracted wires of the
+routed layout (``flow/siwa_pvf/post_route.tcl``). It puts buffers ahead of the
+top's own registers until the partitions' registers arrive within about 10 ps
+of the top's mean, and it hangs the two north pin registers (``rst_n`` and
+``bx0``) on the clock net within 80 um of them that arrives closest to the
+mean, since the long wire from the south strip leaves them late. The
+specification allows 39 ps between a port register and the mean arrival
+(5% of the period); run 16 has them at +17.8 ps at the slow corner.
+
 Scan
 ~~~~
 
@@ -406,7 +415,10 @@ Every flop is a scan flop on one of eight chains. Each partition has eight
 chain segments (``scan_in[7:0]`` and ``scan_out[7:0]``). Top chain i enters at
 ``scan_in[i]``, passes segment i of ``u_acc0``, ``u_acc1``, ``u_ranker``,
 ``u_acc2`` and ``u_acc3`` in that order, which follows their placement, then a
-share of the top's own flops, and leaves at ``scan_out[i]``.
+share of the top's own flops, and leaves at ``scan_out[i]``. A hop that a
+partition drives over more than 200 um (the ranker to ``u_acc2``, and
+``u_acc1`` to the ranker) gets a buffer next to the driving pin, because the
+bare wire breaks the slew limit of the receiving pin.
 
 ``scan_en`` is a buffered tree from its pin to every scan flop and clock gate,
 and it is never registered. A registered enable would be loaded with a chain

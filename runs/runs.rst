@@ -34,6 +34,8 @@ one.
    "11", "sector_acc", "final", "ea3df5c", "routed", "+11.7", "0", "+6.0", "0 (5)", "0", "47,248", "63.2", "7.3", "7,358"
    "11", "siwa_pvf", "base", "ea3df5c", "routed", "+135.4", "0", "+11.1", "0", "0", "5,007", "85.7", "1.2", "741"
    "11", "siwa_pvf", "final", "ea3df5c", "routed", "+110.2", "0", "+11.1", "0", "0", "5,517", "85.7", "0.3", "775"
+   "16", "siwa_pvf", "base", "0bac6cb", "routed", "+105.4", "0", "+11.4", "0", "0", "5,012", "85.7", "1.2", "742"
+   "16", "siwa_pvf", "final", "0bac6cb", "routed", "+110.1", "0", "+11.1", "0", "0", "5,528", "85.7", "0.3", "776"
 
 Routed rows give the worse of the two corners for hold (the fast one), and in
 brackets the global router's edges that go over the derated capacity while the

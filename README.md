@@ -12,39 +12,43 @@ macros, and two revisions: `base`, and `final`, which adds the prompt sum
 
 ![The top level of the base revision after routing](doc/images/siwa_pvf-base-routed.png)
 
-The design is **not signed off**. Every level of both revisions is routed to
-GDS with no router violation and no setup or hold miss at either corner, and
-flat timing of the whole design passes. The sign-off command ran whole on
-sector_acc base (run 8: 26 checks pass, IR drop fails) and on the top's base
-revision (run 9: every check that reported passes but IR drop); vertex_ranker
-base passed every check that reported in runs 6 and 7, but no single run of it
-finished. The open items are listed below and in `signoff/pending`.
+The design is **not signed off**. sector_acc base ends its whole `signoff run`
+in `SIGNOFF PASS` (run 15), but that run's DRC drew 42 of its 208 windows, and
+the top's run found M4 spacing errors inside every accumulator (run 16).
+vertex_ranker base passed 22 checks in its whole run (run 13); its four timing
+audits ran out of time there and run again alone (run 14). The top's base
+revision passed 27 checks in its whole run and fails on those DRC markers
+(run 16). Every level of both revisions is routed to GDS with no router
+violation and no setup or hold miss at either corner, and flat timing of the
+whole design passes. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Bench figures are from commit `6af6077`, layout figures from the flow of
-`f365e13` (vertex_ranker base of `0407991` and the top's base of `adad6ba`, as
-the run table gives), sign-off figures from runs 6 to 9; the runs are recorded
-in [runs/](runs/runs.rst).
+Bench figures are from commit `4df7e0e`, layout figures from the flows of
+`ea3df5c` (sector_acc), `0407991` and `f365e13` (vertex_ranker base and final)
+and `0bac6cb` (the top), sign-off figures from runs 13 to 16; the runs are
+recorded in [runs/](runs/runs.rst), and `runs/signoff.csv` holds the figures
+that the sign-off command recorded.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Latency, last track word to last vertex word | at most 832 cycles | 698 (worst pair), both revisions | bench `test=latency`, run 2 |
-| Throughput | one event per 576 cycles | 576 cycles per event | bench `test=workload` |
-| Output bit-exact to the reference model | all runs | 12 of 12 runs pass, both revisions, RTL and gate netlists | sign-off `bench`, `gatesim` |
-| Setup, SS, 5% OCV, 25 ps uncertainty | no miss | worst +17.1 / +14.6 ps sector_acc, +12.6 / +0.01 ps vertex_ranker, +71 / +129 ps top (base / final); sign-off slack passes on every base level | runs 4, 6, 8, 9 |
-| Hold, 8 ps uncertainty, SS and FF | no miss | worst +5.9 / +5.8 ps sector_acc, +5.3 / +6.4 ps vertex_ranker, +11.2 / +11.0 ps top | run 4 |
-| Flat timing of the whole design | no miss | setup +19.3 / +19.1 ps, hold +5.3 / +6.1 ps | runs 4 and 7 |
-| Router violations, unrouted nets | none | 0 at every level | run 4 |
-| SLVT share per level | at most 35% | 5.3 / 6.0% sector_acc, 14.5 / 14.6% vertex_ranker, 1.1 / 1.9% top | run 4 |
-| Utilization, final revision, after routing | 62% accumulator, 60% ranker | 63.2% and 59.5% | run 4 |
+| Latency, last track word to last vertex word | at most 832 cycles | 698 (worst pair), both revisions | bench `test=latency`, run 12 |
+| Throughput | one event per 576 cycles | 576 cycles per event | bench `test=workload`, runs 13 and 15 |
+| Output bit-exact to the reference model | all runs | 12 of 12 runs pass, both revisions, RTL and gate netlists | sign-off `bench`, `gatesim`, runs 13, 15, 16 |
+| Setup, SS, 5% OCV, 25 ps uncertainty | no miss | sign-off +30.0 ps sector_acc, +25.1 ps vertex_ranker, +126.1 ps top (base); flow +13.1 / +11.7 ps sector_acc, +12.6 / +0.01 ps vertex_ranker, +105.4 / +110.1 ps top (base / final) | runs 4, 11, 13, 15, 16 |
+| Hold, 8 ps uncertainty, SS and FF | no miss | sign-off +6.6 ps sector_acc, +5.2 ps vertex_ranker, +0.9 ps top; flow +6.0 / +6.0 ps sector_acc, +5.3 / +6.4 ps vertex_ranker, +11.4 / +11.1 ps top | runs 4, 11, 13, 15, 16 |
+| Flat timing of the whole design | no miss | setup +19.3 / +19.1 ps, hold +5.3 / +6.4 ps (base / final) | runs 11 and 16 |
+| Router violations, unrouted nets | none | 0 at every level | runs 4, 11 and 16 |
+| Static IR drop | 0.5% per partition, 2.5% top | sector_acc 0.43% / 0.43%, vertex_ranker passes, top 1.90% / 2.24% (VDD / VSS) | runs 13, 15, 16 |
+| Port registers near the mean clock arrival | within 39 ps | sign-off `clocks` passes for sector_acc and the top (the ranker's is run 14); the top's rst_n and bx0 registers +17.8 ps at SS | runs 15 and 16 |
+| SLVT share per level | at most 35% | 6.4 / 7.3% sector_acc, 14.5 / 14.6% vertex_ranker, 1.2 / 0.3% top | runs 4, 11 and 16 |
+| Utilization, final revision, after routing | 62% accumulator, 60% ranker | 63.2% and 59.5% | runs 11 and 4 |
 | Die outline | about 1.6:1 | 449.3 x 285.4 um (1.57:1) | run 3 |
 | Channels between partitions | at most 12 um | 6.5, 6.4 and 11.6 um | run 3 |
 | Pins and macros identical in both revisions | identical | identical at every level | `scripts/compare_revisions.py` |
-| Placed cells, base revision | about 315,000 | 286,917 with taps after routing (K = 32, the largest allowed) | runs 1, 4 and 7 |
-| Coverage, lines and branches | 90% | at least 99.66% at every level | run 5 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30/20 sector_acc, 27/15 vertex_ranker, 28/19 top | run 5 |
-| Static IR drop | 0.5% per partition, 2.5% top | vertex_ranker 0.5% passes; sector_acc 2.25% and top 5.24% fail | runs 6, 8, 9 |
+| Placed cells, base revision | about 315,000 | 288,495 with taps after routing, without the 56 SRAM macros (K = 32, the largest allowed) | runs 1, 11 and 16 |
+| Coverage, lines and branches | 90% | at least 99.66% at every level | runs 5, 12, 15 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30/20 sector_acc, 28/17 vertex_ranker, 28/19 top | runs 12 and 15 |
 
 ## What is closed and what is open
 
@@ -53,22 +57,24 @@ bench and the mutants from then on.
 
 Closed: the interface specification, the reference model, the RTL of both
 revisions, the bench (twelve runs, all passing), coverage and the mutant bars
-at every level, the constraints of every level and mode, the flow through GDS at
-every level, and the floorplan, revision, reset, scan shift, equivalence and
-flat timing checks.
+at every level with every survivor answered, the constraints of every level
+and mode, the flow through GDS at every level, the floorplan, revision, reset,
+scan shift, equivalence and flat timing checks, and the static drop of every
+level (runs 13, 15 and 16).
 
 Open:
 
-- Static IR drop: sector_acc 2.25% against its 0.5% (run 8), and the top 5.24%
-  against its 2.5% (run 9). Run 10 has a trial grid for sector_acc at 0.36% by
-  the project's estimate, not yet in the flow.
-- A finished whole `signoff run` of vertex_ranker, of the top with the
-  partitions' runs passing (`levels`), and of every final revision; the
-  records in `runs/signoff.csv`.
-- Three ranker mutants that no test reaches yet (the bars are met).
-- The base revision's placed cell count is 9% below the statement's estimate
+- DRC: 20 M4 spacing markers (38 nm against 40 nm) inside every accumulator at
+  histogram bank 2's supply pins, where an M5 strap crosses the pin ends
+  (run 16). The fix, keeping the M5 straps off the banks' pin columns, needs
+  the accumulator and the top laid out and signed off again.
+- `levels` at the top: vertex_ranker has no whole run that passes. Its run 13
+  timed out in the four timing audits at the default patience; the
+  configuration now allows three hours, and run 14 runs them alone.
+- No whole sign-off run of any final revision.
+- The base revision's placed cell count is 8% below the statement's estimate
   at the largest K, and the final revision adds 26% to the ranker against the
-  statement's 8% (run 1).
+  statement's 8% (runs 1 and 11).
 
 ## Building and testing
 
