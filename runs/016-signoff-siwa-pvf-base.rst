@@ -60,9 +60,13 @@ landings and the next M4 shape; the shapes were not opened in a layout viewer.
 Only bank 2 meets a strap there. sector_acc's
 own run 15 ran the deck on 42 of its 208 windows and did not draw that one;
 the top's run drew 261 of 1,305 windows and found the markers in three of
-them (``u_acc1``, ``u_acc2`` and ``u_acc3``). A fix is to keep the M5 straps
-off the first 0.3 um of each bank's pin column, as the M6 straps already are,
-and run the accumulator and the top again. It was not made in this run.
+them (``u_acc1``, ``u_acc2`` and ``u_acc3``). Three more draws of 42 windows
+at sector_acc (``--only drc``, seeds 11 to 13) passed, so it is not settled
+whether the markers are in the accumulator's own GDS, in windows none of the
+draws took, or arise where the top merges it; that was not traced. The fix to
+try is to keep the M5 straps off the first 0.3 um of each bank's pin column, as
+the M6 straps already are, and run the accumulator and the top again. It was
+not made in this run.
 
 The sign-off hold slack of the top is +0.9 ps at FF, from the input port
 ``trk0_data[88]`` to its pin register ``u_stream_in0.word_fields[31]``, where

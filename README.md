@@ -13,8 +13,8 @@ macros, and two revisions: `base`, and `final`, which adds the prompt sum
 ![The top level of the base revision after routing](doc/images/siwa_pvf-base-routed.png)
 
 The design is **not signed off**. sector_acc base ends its whole `signoff run`
-in `SIGNOFF PASS` (run 15), but that run's DRC drew 42 of its 208 windows, and
-the top's run found M4 spacing errors inside every accumulator (run 16).
+in `SIGNOFF PASS` (run 15), with DRC on 42 of its 208 windows, but the top's
+run found M4 spacing errors inside the accumulators (run 16).
 vertex_ranker base passed 22 checks in its whole run (run 13); its four timing
 audits ran out of time there and run again alone (run 14). The top's base
 revision passed 27 checks in its whole run and fails on those DRC markers
@@ -64,10 +64,12 @@ level (runs 13, 15 and 16).
 
 Open:
 
-- DRC: 20 M4 spacing markers (38 nm against 40 nm) inside every accumulator at
+- DRC: 20 M4 spacing markers (38 nm against 40 nm) inside the accumulators at
   histogram bank 2's supply pins, where an M5 strap crosses the pin ends
-  (run 16). The fix, keeping the M5 straps off the banks' pin columns, needs
-  the accumulator and the top laid out and signed off again.
+  (run 16). sector_acc's own DRC draws (run 15 and seeds 11 to 13) found none,
+  and where they arise is not traced. The fix to try, keeping the M5 straps
+  off the banks' pin columns, needs the accumulator and the top laid out and
+  signed off again.
 - `levels` at the top: vertex_ranker has no whole run that passes. Its run 13
   timed out in the four timing audits at the default patience; the
   configuration now allows three hours, and run 14 runs them alone.
