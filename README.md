@@ -15,8 +15,9 @@ macros, and two revisions: `base`, and `final`, which adds the prompt sum
 The design is **not signed off**. sector_acc base ends its whole `signoff run`
 in `SIGNOFF PASS` (run 15), with DRC on 42 of its 208 windows, but the top's
 run found M4 spacing errors inside the accumulators (run 16).
-vertex_ranker base passed 22 checks in its whole run (run 13); its four timing
-audits ran out of time there and run again alone (run 14). The top's base
+vertex_ranker base passed 22 checks in its whole run (run 13). Its four timing
+audits ran out of time there, and their second run with more patience (run 14)
+had not reported when this was written. The top's base
 revision passed 27 checks in its whole run and fails on those DRC markers
 (run 16). Every level of both revisions is routed to GDS with no router
 violation and no setup or hold miss at either corner, and flat timing of the
@@ -40,7 +41,7 @@ that the sign-off command recorded.
 | Flat timing of the whole design | no miss | setup +19.3 / +19.1 ps, hold +5.3 / +6.4 ps (base / final) | runs 11 and 16 |
 | Router violations, unrouted nets | none | 0 at every level | runs 4, 11 and 16 |
 | Static IR drop | 0.5% per partition, 2.5% top | sector_acc 0.43% / 0.43%, vertex_ranker passes, top 1.90% / 2.24% (VDD / VSS) | runs 13, 15, 16 |
-| Port registers near the mean clock arrival | within 39 ps | sign-off `clocks` passes for sector_acc and the top (the ranker's is run 14); the top's rst_n and bx0 registers +17.8 ps at SS | runs 15 and 16 |
+| Port registers near the mean clock arrival | within 39 ps | sign-off `clocks` passes for sector_acc and the top (the ranker's has no verdict yet, runs 13 and 14); the top's rst_n and bx0 registers +17.8 ps at SS | runs 15 and 16 |
 | SLVT share per level | at most 35% | 6.4 / 7.3% sector_acc, 14.5 / 14.6% vertex_ranker, 1.2 / 0.3% top | runs 4, 11 and 16 |
 | Utilization, final revision, after routing | 62% accumulator, 60% ranker | 63.2% and 59.5% | runs 11 and 4 |
 | Die outline | about 1.6:1 | 449.3 x 285.4 um (1.57:1) | run 3 |
@@ -71,8 +72,9 @@ Open:
   off the banks' pin columns, needs the accumulator and the top laid out and
   signed off again.
 - `levels` at the top: vertex_ranker has no whole run that passes. Its run 13
-  timed out in the four timing audits at the default patience; the
-  configuration now allows three hours, and run 14 runs them alone.
+  timed out in the four timing audits at the default patience. The
+  configuration now allows three hours, and run 14, which runs them alone, had
+  not reported when this was written.
 - No whole sign-off run of any final revision.
 - The base revision's placed cell count is 8% below the statement's estimate
   at the largest K, and the final revision adds 26% to the ranker against the
