@@ -61,7 +61,8 @@ Only bank 2 meets a strap there. sector_acc's
 own run 15 ran the deck on 42 of its 208 windows and did not draw that one;
 the top's run drew 261 of 1,305 windows and found the markers in three of
 them (``u_acc1``, ``u_acc2`` and ``u_acc3``). Three more draws of 42 windows
-at sector_acc (``--only drc``, seeds 11 to 13) passed, so it is not settled
+at sector_acc (``--only drc``, seeds 11 to 13) passed, as did one more draw
+of 73 of the ranker's 364 windows (seed 11), so it is not settled
 whether the markers are in the accumulator's own GDS, in windows none of the
 draws took, or arise where the top merges it; that was not traced. The fix to
 try is to keep the M5 straps off the first 0.3 um of each bank's pin column, as
