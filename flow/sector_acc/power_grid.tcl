@@ -1,20 +1,24 @@
 # Sector accumulator power grid
 
-# Keep the M6 straps out of the strip in front of each histogram bank's pins. Each pin can
-# be reached only by a via on the one M5 track beside the bank's edge, and where a strap pair
-# crossed that track, the pins under it could not climb to M6 and the router left spacing
-# faults between their stubs. The cut straps stay joined through the M5 straps.
+# Keep the M5 and M6 straps out of the strip in front of each histogram bank's pins. Each
+# pin can be reached only by a via on the one M5 track beside the bank's edge, and where an
+# M6 strap pair crossed that track, the pins under it could not climb to M6 and the router
+# left spacing faults between their stubs. Where an M5 strap of the 1.8 um pitch crossed
+# the bank's first 0.3 um, its vias onto the bank's M4 supply pins ended 38 nm from the
+# signal pins' wire ends, against the 40 nm of M4.S.2 (run 16). The cut straps stay joined
+# through the straps on either side.
 set pin_strip_west 1.0
 set pin_strip_east 0.3
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set layer [[ord::get_db_tech] findLayer M6]
 set keepouts {}
 foreach bank [instances_of fakeregfile_128x64] {
     set box [[$block findInst $bank] getBBox]
-    lappend keepouts [odb::dbObstruction_create $block $layer \
-        [expr {[$box xMin] - round($pin_strip_west * $dbu)}] [$box yMin] \
-        [expr {[$box xMin] + round($pin_strip_east * $dbu)}] [$box yMax]]
+    foreach layer_name {M5 M6} {
+        lappend keepouts [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
+            [expr {[$box xMin] - round($pin_strip_west * $dbu)}] [$box yMin] \
+            [expr {[$box xMin] + round($pin_strip_east * $dbu)}] [$box yMax]]
+    }
 }
 
 # Narrow the strap pitches over the whole partition. Sign-off feeds each memory's
@@ -31,4 +35,16 @@ source flow/power_grid.tcl
 foreach keepout $keepouts {
     odb::dbObstruction_destroy $keepout
 }
-puts "power grid: M6 straps cut in front of [llength $keepouts] bank pin columns"
+
+# With no M5 strap over a bank's first 0.3 um, the router climbed from a pin on the M5 track
+# 38 nm inside the bank, and that via's M4 met the bank's VDD strap beside the pin. Keep M5
+# wires off that part of the bank, leaving the track 10 nm west of the edge (28 nm clear)
+# as the pins' only way up.
+set inner_strip_west 0.030
+foreach bank [instances_of fakeregfile_128x64] {
+    set box [[$block findInst $bank] getBBox]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+        [expr {[$box xMin] + round($inner_strip_west * $dbu)}] [$box yMin] \
+        [expr {[$box xMin] + round($pin_strip_east * $dbu)}] [$box yMax]
+}
+puts "power grid: M5 and M6 straps cut in front of [expr {[llength $keepouts] / 2}] bank pin columns"
