@@ -68,16 +68,14 @@ proc clock_reach {net} {
     return [list $partitions $registers]
 }
 
-# Put a buffer ahead of every part of the tree that reaches the top's registers and no
-# partition: on the net itself, or on the registers' pins where a net feeds both
+# Put a buffer ahead of the top's registers on every net of the tree that clocks them: on the
+# registers' pins, so that each buffer drives the load its leaf buffer drove. One buffer ahead
+# of a whole branch moved the slow corner by 70 to 80 ps and the fast one by 30 to 35 ps
+# (run 18); at the leaves a step is a small buffer's delay into a leaf's load.
 proc delay_registers {net} {
     lassign [clock_reach $net] partitions registers
     if {!$registers} {
         return 0
-    }
-    if {!$partitions} {
-        insert_buffer -net [$net getName] -buffer_cell $::delay_buffer -buffer_name clk_balance -net_name clk_balance
-        return 1
     }
     set heads 0
     set register_pins {}
@@ -103,6 +101,17 @@ proc delay_registers {net} {
 # insertion delay of their views, but it can leave the partitions' own registers some 40 to
 # 80 ps after the top's on the extracted wires. Delay the top's registers a buffer at a time
 # while the partitions' mean offset is over half of what the last buffer gave at both corners.
+# A step that leaves the larger offset of the two corners bigger than before comes out
+# again, since the ports are timed against the mean arrival of every register, the
+# partitions' included, and a top port register far from it misses hold.
+proc balance_buffers {} {
+    lmap inst [[ord::get_db_block] getInsts] {
+        expr {[string match clk_balance* [$inst getName]] ? [$inst getName] : [continue]}
+    }
+}
+proc larger_offset {offsets} {
+    tcl::mathfunc::max {*}[lmap corner {slow fast} { expr {abs([dict get $offsets $corner])} }]
+}
 set partitions [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
 set root [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
 set limits {slow 10.0 fast 10.0}
@@ -117,11 +126,28 @@ for {set level 1} {$level <= 4} {incr level} {
     }
     if {!$late} break
     set ::reach [dict create]
+    set old_buffers [balance_buffers]
     set heads [delay_registers [[$root findITerm Y] getNet]]
+    set after {}
     foreach corner {slow fast} {
-        dict set limits $corner [expr {([dict get $before $corner] - [partition_offset $partitions $corner]) / 2}]
+        dict set after $corner [partition_offset $partitions $corner]
+        dict set limits $corner [expr {([dict get $before $corner] - [dict get $after $corner]) / 2}]
     }
     puts "clock balance: buffer $level ahead of $heads parts of the tree"
+    if {[larger_offset $after] > [larger_offset $before]} {
+        set new_buffers [lmap name [balance_buffers] { expr {$name in $old_buffers ? [continue] : $name} }]
+        if {[llength $new_buffers] != $heads} {
+            error "clock balance: found [llength $new_buffers] new buffers, expected $heads"
+        }
+        puts [format "clock balance: buffer %d leaves %+.1f / %+.1f ps (slow / fast), worse than without it; taking its %d buffers out" \
+            $level [dict get $after slow] [dict get $after fast] [llength $new_buffers]]
+        remove_buffers {*}$new_buffers
+        foreach corner {slow fast} {
+            puts [format "clock balance: %s partitions %+.1f ps after the top's registers" $corner \
+                [partition_offset $partitions $corner]]
+        }
+        break
+    }
 }
 
 # The north pin registers sit next to the clock root, so the tree builder gives them a chain
