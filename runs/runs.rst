@@ -36,6 +36,10 @@ one.
    "11", "siwa_pvf", "final", "ea3df5c", "routed", "+110.2", "0", "+11.1", "0", "0", "5,517", "85.7", "0.3", "775"
    "16", "siwa_pvf", "base", "0bac6cb", "routed", "+105.4", "0", "+11.4", "0", "0", "5,012", "85.7", "1.2", "742"
    "16", "siwa_pvf", "final", "0bac6cb", "routed", "+110.1", "0", "+11.1", "0", "0", "5,528", "85.7", "0.3", "776"
+   "18", "sector_acc", "base", "5223aae", "routed", "+15.3", "0", "+5.7", "0 (4)", "0", "41,112", "57.6", "5.0", "6,365"
+   "18", "sector_acc", "final", "5223aae", "routed", "+14.9", "0", "+6.4", "0 (4)", "0", "47,071", "63.2", "7.2", "7,358"
+   "18", "siwa_pvf", "base", "43f8bed", "routed", "+144.6", "0", "+12.4", "0", "0", "5,577", "85.7", "0.3", "785"
+   "18", "siwa_pvf", "final", "43f8bed", "routed", "+151.0", "0", "+10.7", "0", "0", "5,111", "85.7", "0.3", "745"
 
 Routed rows give the worse of the two corners for hold (the fast one), and in
 brackets the global router's edges that go over the derated capacity while the
