@@ -400,13 +400,19 @@ than the accumulator's, and the top's tree must take up that difference at
 the partitions' clock pins.
 
 At the top, the flow balances the tree again on the extracted wires of the
-routed layout (``flow/siwa_pvf/post_route.tcl``). It puts buffers ahead of the
-top's own registers until the partitions' registers arrive within about 10 ps
-of the top's mean, and it hangs the two north pin registers (``rst_n`` and
+routed layout (``flow/siwa_pvf/post_route.tcl``). It puts a buffer ahead of
+the top's registers on each leaf of the tree, a step of about 30 ps at SS and
+20 ps at FF, while the partitions' registers arrive more than about 10 ps after
+the top's mean at both corners, and takes a step out again if it leaves the
+larger offset bigger (run 18: -3.9 / +7.8 ps in the base, -14.1 / +6.8 ps in
+the final revision, SS / FF). The ports are timed against the mean arrival of
+all registers, the partitions' included, so a top port register far from it
+misses hold. It also hangs the two north pin registers (``rst_n`` and
 ``bx0``) on the clock net within 80 um of them that arrives closest to the
 mean, since the long wire from the south strip leaves them late. The
 specification allows 39 ps between a port register and the mean arrival
-(5% of the period); run 16 has them at +17.8 ps at the slow corner.
+(5% of the period); a partial sign-off run on run 18's base layout reads at most
+12.8 ps over the 425 port registers at SS.
 
 Scan
 ~~~~
@@ -695,7 +701,12 @@ Level              Rails            Straps                             Supply pi
 =================  ===============  =================================  ===================  ========
 
 The macros' supply pins are on M4, and the accumulator's M5 straps cross
-every macro to reach them. A macro grid at the top joins the partitions' M6
+every macro to reach them. Neither M5 nor M6 straps enter the strip from 1 um
+west of a histogram bank to 0.3 um inside it, where the bank's pins are
+reached from the one M5 track beside its edge, and an M5 blockage over the
+bank's first 0.03 to 0.3 um keeps signal wires off the tracks inside it: a
+strap via there ended 38 nm from the pins' wire ends, against the 40 nm of
+M4.S.2 (run 18). A macro grid at the top joins the partitions' M6
 supply pins to the M7 straps that cross them.
 
 The bumps are modelled as a checkerboard of VDD and VSS on a 20 um step, so
