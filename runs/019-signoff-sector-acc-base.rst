@@ -7,14 +7,19 @@ revision laid out in run 18 (flow of 5223aae), beside a CI run of commit
 applicable (frozen, antenna, rebuilt, levels, goals, faults, record), and the
 figures written to runs/signoff.csv.
 
-Lines from the report::
+Lines from the report (the item figures after them are from its report.json)::
 
-    PASS  slack        ...  setup/func/SS 0.031236 ns, trk_data_q[23] to u_weight.s1_cross[12]
-    PASS  ir           drop/VDD 0.429 %, drop/VSS 0.43314 % (at most 0.5), at u_ambiguous_list.u_ram1.u_mem
+    PASS  slack        36 of 36 items passed, 368 s
+    PASS  clocks       10 of 10 items passed, 1126 s
     PASS  drc          3 of 3 items passed, 1376 s
             note: the deck ran on 42 of the die's 208 windows; --seed draws others
-    PASS  mutants      30 of 30 caught, 20 of 20 in control logic
+    PASS  mutants      2 of 2 items passed, 1408 s
+    PASS  ir           2 of 2 items passed, 1427 s
     SIGNOFF PASS sector_acc-base: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Static drop 0.429% (VDD) and 0.433% (VSS) against 0.5%, at
+``u_ambiguous_list.u_ram1.u_mem``; worst setup path ``trk_data_q[23]`` to
+``u_weight.s1_cross[12]``; mutants 30 of 30 and 20 of 20 in control logic.
 
 Figures: setup slack +31.2 ps, hold slack +6.5 ps, 137.0 mW on the workload,
 port registers at most 7.6 ps from the mean clock arrival (39.0 ps allowed),
