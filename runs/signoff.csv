@@ -15,18 +15,18 @@ sector_acc-base,timed_endpoints,36480
 sector_acc-base,wire_length_um,237371
 siwa_pvf-base,bench_cycles_per_event,576
 siwa_pvf-base,bench_latency_cycles,698
-siwa_pvf-base,cell_area_um2,742.297
+siwa_pvf-base,cell_area_um2,785.41
 siwa_pvf-base,core_area_um2,126653
 siwa_pvf-base,die_area_um2,128235
 siwa_pvf-base,excepted_endpoints,40
 siwa_pvf-base,exceptions,3
-siwa_pvf-base,hold_slack_ns,0.000877
+siwa_pvf-base,hold_slack_ns,0.011204
 siwa_pvf-base,period_ns,0.7797
-siwa_pvf-base,power_mw,592.089
-siwa_pvf-base,setup_slack_ns,0.126076
-siwa_pvf-base,synth_cells,2625
+siwa_pvf-base,power_mw,592.012
+siwa_pvf-base,setup_slack_ns,0.161511
+siwa_pvf-base,synth_cells,2624
 siwa_pvf-base,timed_endpoints,8732
-siwa_pvf-base,wire_length_um,153684
+siwa_pvf-base,wire_length_um,152594
 vertex_ranker-base,bench_cycles_per_event,576
 vertex_ranker-base,bench_latency_cycles,698
 vertex_ranker-base,cell_area_um2,15613.4

@@ -43,10 +43,7 @@ def read_report(path):
 # Read the keys of the pending list, without their reasons
 def read_pending(path):
     keys = set()
-    try:
-        lines = open(path).read().splitlines()
-    except FileNotFoundError:
-        return keys
+    lines = open(path).read().splitlines()
     for line in lines:
         if line.strip() and not line.startswith("#"):
             keys.add(line.split()[0])
