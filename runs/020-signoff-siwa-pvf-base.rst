@@ -41,9 +41,9 @@ Figures from its report.json:
   build/signoff/vertex_ranker-base/report.json both say PASS, on the same GDS
   and RTL.
 
-The drop is lower than run 16's 1.90% and 2.24% on the same top grid; the
-accumulators' new strap keep-out (run 18) moved some current paths, and the
-difference was not traced further. The DRC deck ran on 261 of the 1,305
+The drop is lower than run 16's 1.90% and 2.24% on the same top grid, with
+new accumulator views and a new top placement; the cause of the difference
+was not traced. The DRC deck ran on 261 of the 1,305
 windows, a different draw from run 16's since the layout changed; with the
 draws of runs 19 and 18, the layout has not been through the deck in every
 window.
