@@ -12,44 +12,50 @@ macros, and two revisions: `base`, and `final`, which adds the prompt sum
 
 ![The top level of the base revision after routing](doc/images/siwa_pvf-base-routed.png)
 
-The design is **not signed off**. sector_acc base ends its whole `signoff run`
-in `SIGNOFF PASS` (run 15), with DRC on 42 of its 208 windows, but the top's
-run found M4 spacing errors inside the accumulators (run 16).
-vertex_ranker base passed 22 checks in its whole run (run 13). Its four timing
-audits ran out of time there, and their second run with more patience (run 14)
-had not reported when this was written. The top's base
-revision passed 27 checks in its whole run and fails on those DRC markers
-(run 16). Every level of both revisions is routed to GDS with no router
-violation and no setup or hold miss at either corner, and flat timing of the
-whole design passes. The open items are listed below and in `signoff/pending`.
+The base revision is **signed off** at every level: each of `sector_acc`
+(run 19), `vertex_ranker` (run 17) and the top `siwa_pvf` (run 20) ends its
+whole `signoff run` in `SIGNOFF PASS`, the top with `levels` passing on both
+partitions' runs. The final revision is routed to GDS at every level with no
+router violation and no setup or hold miss, and flat timing of the whole
+design passes on both revisions, but only `sector_acc` final has had a whole
+sign-off run (see below). The open items are listed below.
 
 ## Targets and results
 
-Bench figures are from commit `4df7e0e`, layout figures from the flows of
-`ea3df5c` (sector_acc), `0407991` and `f365e13` (vertex_ranker base and final)
-and `0bac6cb` (the top), sign-off figures from runs 13 to 16; the runs are
+Bench figures are from commit `4df7e0e`; layout figures from the flows of
+`5223aae` (sector_acc), `0407991` and `f365e13` (vertex_ranker base and final)
+and `43f8bed` (the top); sign-off figures from runs 17, 19 and 20. The runs are
 recorded in [runs/](runs/runs.rst), and `runs/signoff.csv` holds the figures
-that the sign-off command recorded.
+that the sign-off command recorded. This README's figures stand at commit
+`595e923` and later.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Latency, last track word to last vertex word | at most 832 cycles | 698 (worst pair), both revisions | bench `test=latency`, run 12 |
-| Throughput | one event per 576 cycles | 576 cycles per event | bench `test=workload`, runs 13 and 15 |
-| Output bit-exact to the reference model | all runs | 12 of 12 runs pass, both revisions, RTL and gate netlists | sign-off `bench`, `gatesim`, runs 13, 15, 16 |
-| Setup, SS, 5% OCV, 25 ps uncertainty | no miss | sign-off +30.0 ps sector_acc, +25.1 ps vertex_ranker, +126.1 ps top (base); flow +13.1 / +11.7 ps sector_acc, +12.6 / +0.01 ps vertex_ranker, +105.4 / +110.1 ps top (base / final) | runs 4, 11, 13, 15, 16 |
-| Hold, 8 ps uncertainty, SS and FF | no miss | sign-off +6.6 ps sector_acc, +5.2 ps vertex_ranker, +0.9 ps top; flow +6.0 / +6.0 ps sector_acc, +5.3 / +6.4 ps vertex_ranker, +11.4 / +11.1 ps top | runs 4, 11, 13, 15, 16 |
-| Flat timing of the whole design | no miss | setup +19.3 / +19.1 ps, hold +5.3 / +6.4 ps (base / final) | runs 11 and 16 |
-| Router violations, unrouted nets | none | 0 at every level | runs 4, 11 and 16 |
-| Static IR drop | 0.5% per partition, 2.5% top | sector_acc 0.43% / 0.43%, vertex_ranker passes, top 1.90% / 2.24% (VDD / VSS) | runs 13, 15, 16 |
-| Port registers near the mean clock arrival | within 39 ps | sign-off `clocks` passes for sector_acc and the top (the ranker's has no verdict yet, runs 13 and 14); the top's rst_n and bx0 registers +17.8 ps at SS | runs 15 and 16 |
-| SLVT share per level | at most 35% | 6.4 / 7.3% sector_acc, 14.5 / 14.6% vertex_ranker, 1.2 / 0.3% top | runs 4, 11 and 16 |
-| Utilization, final revision, after routing | 62% accumulator, 60% ranker | 63.2% and 59.5% | runs 11 and 4 |
+| Throughput | one event per 576 cycles | 576 cycles per event | bench `test=workload`, runs 17, 19, 20 |
+| Output bit-exact to the reference model | all runs | 12 of 12 runs pass, both revisions, RTL and gate netlists | sign-off `bench`, `gatesim`, runs 17, 19, 20 |
+| Setup, SS, 5% OCV, 25 ps uncertainty | no miss | sign-off +31.2 ps sector_acc, +25.1 ps vertex_ranker, +161.5 ps top (base); flow +15.3 / +14.9 ps sector_acc, +12.6 / +0.01 ps vertex_ranker, +144.6 / +151.0 ps top (base / final) | runs 4, 17 to 20 |
+| Hold, 8 ps uncertainty, SS and FF | no miss | sign-off +6.5 ps sector_acc, +5.2 ps vertex_ranker, +11.2 ps top (base); flow +5.7 / +6.4 ps sector_acc, +5.3 / +6.4 ps vertex_ranker, +12.4 / +10.7 ps top | runs 4, 17 to 20 |
+| Flat timing of the whole design | no miss | setup +19.3 / +19.1 ps, hold +5.3 / +6.4 ps (base / final) | run 18 |
+| Router violations, unrouted nets | none | 0 at every level | runs 4 and 18 |
+| Static IR drop | 0.5% per partition, 2.5% top | sector_acc 0.43% / 0.43%, vertex_ranker 0.33% / 0.34%, top 1.38% / 1.64% (VDD / VSS) | runs 17, 19, 20 |
+| Port registers near the mean clock arrival | within 39 ps | at most 7.6 ps sector_acc, 7.3 ps vertex_ranker, 12.8 ps top (sign-off `clocks`) | runs 17, 19, 20 |
+| SLVT share per level | at most 35% | 5.0 / 7.2% sector_acc, 14.5 / 14.6% vertex_ranker, 0.3 / 0.3% top | runs 4 and 18 |
+| Utilization, final revision, after routing | 62% accumulator, 60% ranker | 63.2% and 59.5% | runs 18 and 4 |
 | Die outline | about 1.6:1 | 449.3 x 285.4 um (1.57:1) | run 3 |
 | Channels between partitions | at most 12 um | 6.5, 6.4 and 11.6 um | run 3 |
 | Pins and macros identical in both revisions | identical | identical at every level | `scripts/compare_revisions.py` |
-| Placed cells, base revision | about 315,000 | 288,495 with taps after routing, without the 56 SRAM macros (K = 32, the largest allowed) | runs 1, 11 and 16 |
-| Coverage, lines and branches | 90% | at least 99.66% at every level | runs 5, 12, 15 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30/20 sector_acc, 28/17 vertex_ranker, 28/19 top | runs 12 and 15 |
+| Placed cells, base revision | about 315,000 | 285,980 with taps after routing, without the 56 SRAM macros (K = 32, the largest allowed) | runs 1, 4 and 18 |
+| Coverage, lines and branches | 90% | at least 99.66% at every level | runs 17, 19, 20 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30/20 sector_acc, 28/17 vertex_ranker, 28/19 top | runs 17, 19, 20 |
+
+The top's sign-off slack and drop rest on the partitions' abstracts: its
+timing uses their Liberty views (paths inside them are left out), and its drop
+check takes each partition as the power of its own run, so both top figures
+are estimates. Flat timing of every level's netlist and parasitics (run 18)
+gives the figures across the hierarchy. The SRAMs' Liberty is typical only and is
+taken with a 10% derate at every corner, so every timing figure that rests on
+a macro path is an estimate too (see the plan).
 
 ## What is closed and what is open
 
@@ -59,26 +65,23 @@ bench and the mutants from then on.
 Closed: the interface specification, the reference model, the RTL of both
 revisions, the bench (twelve runs, all passing), coverage and the mutant bars
 at every level with every survivor answered, the constraints of every level
-and mode, the flow through GDS at every level, the floorplan, revision, reset,
-scan shift, equivalence and flat timing checks, and the static drop of every
-level (runs 13, 15 and 16).
+and mode, the flow through GDS at every level and revision, the floorplan,
+revision, reset, scan shift, equivalence and flat timing checks, and the
+whole sign-off run of every level of the base revision (runs 17, 19 and 20,
+each `SIGNOFF PASS`). `signoff/pending` is empty.
 
 Open:
 
-- DRC: 20 M4 spacing markers (38 nm against 40 nm) inside the accumulators at
-  histogram bank 2's supply pins, where an M5 strap crosses the pin ends
-  (run 16). sector_acc's own DRC draws (run 15 and seeds 11 to 13) found none,
-  and where they arise is not traced. The fix to try, keeping the M5 straps
-  off the banks' pin columns, needs the accumulator and the top laid out and
-  signed off again.
-- `levels` at the top: vertex_ranker has no whole run that passes. Its run 13
-  timed out in the four timing audits at the default patience. The
-  configuration now allows three hours, and run 14, which runs them alone, had
-  not reported when this was written.
-- No whole sign-off run of any final revision.
-- The base revision's placed cell count is 8% below the statement's estimate
+- Whole sign-off runs of the final revision: sector_acc final is run 21 (see
+  its record); vertex_ranker final and the top's final have had none. The
+  ranker's whole run takes over two hours, most of it in its timing audits.
+- DRC is judged on a draw of windows: 261 of the top's 1,305 in run 20, 73 of
+  the ranker's 364 in run 17 (and 73 more in another draw), and 42 of the
+  accumulator's 208 in run 19 (and three more draws of 42). Run 16's markers
+  sat in windows that the accumulator's own draws had missed.
+- The base revision's placed cell count is 9% below the statement's estimate
   at the largest K, and the final revision adds 26% to the ranker against the
-  statement's 8% (runs 1 and 11).
+  statement's 8% (runs 1 and 18).
 
 ## Building and testing
 
