@@ -17,14 +17,14 @@ The base revision is **signed off** at every level: each of `sector_acc`
 whole `signoff run` in `SIGNOFF PASS`, the top with `levels` passing on both
 partitions' runs. The final revision is routed to GDS at every level with no
 router violation and no setup or hold miss, and flat timing of the whole
-design passes on both revisions, but only `sector_acc` final has had a whole
-sign-off run (see below). The open items are listed below.
+design passes on both revisions; of the final revision, `sector_acc` passes
+its whole sign-off run (run 21), and the ranker and the top have had none. The open items are listed below.
 
 ## Targets and results
 
 Bench figures are from commit `4df7e0e`; layout figures from the flows of
 `5223aae` (sector_acc), `0407991` and `f365e13` (vertex_ranker base and final)
-and `43f8bed` (the top); sign-off figures from runs 17, 19 and 20. The runs are
+and `43f8bed` (the top); sign-off figures from runs 17, 19, 20 and 21. The runs are
 recorded in [runs/](runs/runs.rst), and `runs/signoff.csv` holds the figures
 that the sign-off command recorded. This README's figures stand at commit
 `595e923` and later.
@@ -72,9 +72,10 @@ each `SIGNOFF PASS`). `signoff/pending` is empty.
 
 Open:
 
-- Whole sign-off runs of the final revision: sector_acc final is run 21 (see
-  its record); vertex_ranker final and the top's final have had none. The
-  ranker's whole run takes over two hours, most of it in its timing audits.
+- Whole sign-off runs of the final revision: sector_acc final passes (run
+  21, `SIGNOFF PASS`); vertex_ranker final and the top's final have had none.
+  The ranker's whole run takes over two hours, most of it in its timing
+  audits, and the top's `levels` needs the ranker's run first.
 - DRC is judged on a draw of windows: 261 of the top's 1,305 in run 20, 73 of
   the ranker's 364 in run 17 (and 73 more in another draw), and 42 of the
   accumulator's 208 in run 19 (and three more draws of 42). Run 16's markers
