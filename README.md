@@ -75,7 +75,10 @@ Open:
 - Whole sign-off runs of the final revision: sector_acc final passes (run
   21, `SIGNOFF PASS`); vertex_ranker final and the top's final have had none.
   The ranker's whole run takes over two hours, most of it in its timing
-  audits, and the top's `levels` needs the ranker's run first.
+  audits, and the top's `levels` needs the ranker's run first. A partial run
+  of the ranker's final layout (run 22, 17 checks without the timing audits,
+  the RTL checks and mutants) passed every check it ran: setup +24.4 ps, hold
+  +5.6 ps, drop 0.36%.
 - DRC is judged on a draw of windows: 261 of the top's 1,305 in run 20, 73 of
   the ranker's 364 in run 17 (and 73 more in another draw), and 42 of the
   accumulator's 208 in run 19 (and three more draws of 42). Run 16's markers
