@@ -44,3 +44,8 @@ max = 576
 [[goal]]
 figure = "bench_latency_cycles"
 max = 832
+
+# Outline from the partitions' outlines at their utilization, with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 132940

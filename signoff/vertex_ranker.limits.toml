@@ -21,3 +21,8 @@ name = "shift_clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at the specified utilization of the final revision after routing (60%)
+[[goal]]
+figure = "die_area_um2"
+max = 33760
