@@ -67,7 +67,7 @@ define content_stamp
 endef
 
 SETTING_FILES := flow/platform.mk flow/outlines.mk flow/$(LEVEL)/config.mk tools/flow.mk
-COMMON_LAYOUT_FILES := flow/common.tcl flow/reports.tcl $(SDC_FILE) $(SETTING_FILES)
+COMMON_LAYOUT_FILES := flow/setup.tcl flow/common.tcl flow/reports.tcl $(SDC_FILE) $(SETTING_FILES)
 
 $(BUILD)/synth.sha: FORCE
 	$(call content_stamp,$(RTL_FILES) $(SDC_FILE) $(SYNTH_TOOL_FILES) $(SETTING_FILES) $(PARTITION_LIB_FILES) $(PARTITION_LEF_FILES),$(RTL_FILES) $(RTL_DEFINES) $(DONT_USE_CELLS) $(LIB_FILES) $(MACRO_LIB_FILES) $(BLACKBOX_MODULES))

@@ -1,15 +1,7 @@
 # Views and settings shared by the layout stages
 
-set design $::env(DESIGN)
-set results $::env(RESULTS_DIR)
-set reports $::env(REPORTS_DIR)
-file mkdir $results $reports
+source flow/setup.tcl
 
-# Read the technology, cells and macros
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEF_FILES) $::env(MACRO_LEF_FILES)] {
-    read_lef $lef
-}
 foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
     read_liberty $lib
 }
@@ -20,13 +12,6 @@ proc load_stage {name} {
     read_sdc $::env(SDC_FILE)
     source $::env(RC_FILE)
     set_dont_use $::env(LAYOUT_DONT_USE_CELLS)
-}
-
-# Save a stage as a database and as DEF
-proc save_stage {name} {
-    write_db $::results/$name.odb
-    write_def $::results/$name.def
-    puts "saved $name"
 }
 
 # Instances of one master, in name order

@@ -1,15 +1,7 @@
 # Views and settings of the stages after placement
 
-set design $::env(DESIGN)
-set results $::env(RESULTS_DIR)
-set reports $::env(REPORTS_DIR)
-file mkdir $results $reports
-
-# Read the technology, cells and macros
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEF_FILES) $::env(MACRO_LEF_FILES)] {
-    read_lef $lef
-}
+source flow/setup.tcl
+source flow/reports.tcl
 
 # Read both corners. The memories have one view, which serves both, and a partition has
 # one of each corner.
@@ -72,57 +64,21 @@ proc load_stage {name {tree_built 1}} {
     set_dont_use $::env(LAYOUT_DONT_USE_CELLS)
 }
 
-# Save a stage as a database and as DEF
-proc save_stage {name} {
-    write_db $::results/$name.odb
-    write_def $::results/$name.def
-    puts "saved $name"
-}
-
 # Summarize a stage: area, cells, slack at both corners and the clock tree
 proc report_corners {stage} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set core [$block getCoreArea]
-    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-
-    # Count cells by kind, fill and decap apart
-    set counts [dict create standard 0 tap 0 macro 0 fill 0 slvt 0 clock_buffer 0 hold_buffer 0]
-    set area [dict create standard 0.0 tap 0.0 macro 0.0 fill 0.0]
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        set name [$master getName]
-        set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-        if {[$master isBlock]} {
-            set kind macro
-        } elseif {[$master getType] eq "CORE_WELLTAP"} {
-            set kind tap
-        } elseif {[$master isFiller] || [string match "FILLER*" $name] || [string match "DECAP*" $name]} {
-            set kind fill
-        } else {
-            set kind standard
-            if {[string match "*$::env(SLVT_SUFFIX)" $name]} { dict incr counts slvt }
-            if {[string match "clkbuf*" [$inst getName]] || [string match "clkload*" [$inst getName]]} {
-                dict incr counts clock_buffer
-            }
-            if {[string match "hold*" [$inst getName]]} { dict incr counts hold_buffer }
-        }
-        dict incr counts $kind
-        dict set area $kind [expr {[dict get $area $kind] + $cell_area}]
-    }
-    set used [expr {[dict get $area standard] + [dict get $area tap] + [dict get $area macro]}]
-    set utilization [expr {100.0 * $used / $core_area}]
-    set slvt_share [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts standard])}]
+    # core_area, counts, area, utilization and slvt_share
+    set census [cell_census]
+    dict with census {}
 
     set file [open $::reports/$stage.rpt w]
     puts $file "stage $stage"
     puts $file [format "core_area_um2 %.1f" $core_area]
-    dict for {kind value} $area {
-        puts $file [format "%s_area_um2 %.1f" $kind $value]
+    foreach kind {standard tap macro fill} {
+        puts $file [format "%s_area_um2 %.1f" $kind [dict get $area $kind]]
     }
     puts $file [format "utilization_pct %.2f" $utilization]
-    dict for {kind count} $counts {
-        puts $file "cells_$kind $count"
+    foreach kind {standard tap macro fill slvt clock_buffer hold_buffer} {
+        puts $file "cells_$kind [dict get $counts $kind]"
     }
     puts $file [format "slvt_share_pct %.2f" $slvt_share]
 
