@@ -14,6 +14,9 @@ CORE_HEIGHT := $(ACCUMULATOR_CORE_HEIGHT)
 # Utilization limit of the final revision after placement, in percent
 UTILIZATION_MAX := 62
 
+# Utilization target of the routed final revision, in percent
+UTILIZATION_TARGET := 62
+
 # Target density of global placement
 PLACE_DENSITY := 0.70
 

@@ -13,6 +13,9 @@ CORE_HEIGHT := $(RANKER_CORE_HEIGHT)
 # Utilization limit of the final revision after placement, in percent
 UTILIZATION_MAX := 60
 
+# Utilization target of the routed final revision, in percent
+UTILIZATION_TARGET := 60
+
 # Target density of global placement
 PLACE_DENSITY := 0.68
 
