@@ -172,6 +172,15 @@ check: $(BUILD)/placed.odb
 		--max-layer $(MAX_ROUTING_LAYER) --macro-count $(MACRO_COUNT) --slvt-suffix $(SLVT_SUFFIX) \
 		--link-band $(LINK_PIN_BAND) --accumulator-die-height $(ACCUMULATOR_DIE_HEIGHT)
 
+# Hold a partition's routed final revision to its utilization target, within a band in points
+UTILIZATION_BAND := 0.5
+.PHONY: check_routed
+check_routed:
+	@if [ -z "$(UTILIZATION_TARGET)" ] || [ "$(REV)" != final ]; then \
+		echo "check_routed: $(LEVEL) $(REV) has no routed utilization target" >&2; exit 1; fi
+	python3 scripts/check_utilization.py --def $(BUILD)/6_final.def --lef $(SC_LEF_FILES) $(MACRO_LEF_FILES) \
+		--level $(LEVEL) --core-margin $(CORE_MARGIN) --target $(UTILIZATION_TARGET) --band $(UTILIZATION_BAND)
+
 # Check both modes' constraints on the placed design
 MODES := func shift
 constraints: $(BUILD)/placed.odb

@@ -83,25 +83,13 @@ def sections(text, name):
     return [item.strip() for item in match.group(1).split(";") if item.strip()]
 
 
-def read_def(path):
-    try:
-        text = open(path).read()
-    except OSError as error:
-        raise CheckError(f"cannot read DEF {path}: {error}")
+def read_placement(text):
     units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
     die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
     if not units or not die:
         raise CheckError("DEF has no UNITS or DIEAREA")
     dbu = float(units.group(1))
     design = {"dbu": dbu, "die": [int(value) / dbu for value in die.groups()]}
-
-    rows = []
-    for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(\d+)\s+(\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)", text, re.M):
-        x, y, count, step = (int(value) for value in match.groups())
-        rows.append((x / dbu, y / dbu, (x + count * step) / dbu))
-    if not rows:
-        raise CheckError("DEF has no rows")
-    design["rows"] = rows
 
     components = {}
     for item in sections(text, "COMPONENTS"):
@@ -112,6 +100,40 @@ def read_def(path):
         name, master, _, x, y, orient = match.groups()
         components[name] = (master, int(x) / dbu, int(y) / dbu, orient)
     design["components"] = components
+    return design
+
+
+# Area of cells, taps and macros, and of macros alone, with fill and decap left out
+def used_area(components, masters):
+    used = 0.0
+    macro_area = 0.0
+    for master, *_ in components.values():
+        if master not in masters:
+            raise CheckError(f"master {master} is not in the LEF files")
+        width, height, kind = masters[master]
+        if kind.startswith("CORE SPACER") or "DECAP" in master.upper() or master.startswith("FILLER"):
+            continue
+        used += width * height
+        if kind.startswith("BLOCK"):
+            macro_area += width * height
+    return used, macro_area
+
+
+def read_def(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise CheckError(f"cannot read DEF {path}: {error}")
+    design = read_placement(text)
+    dbu = design["dbu"]
+
+    rows = []
+    for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(\d+)\s+(\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)", text, re.M):
+        x, y, count, step = (int(value) for value in match.groups())
+        rows.append((x / dbu, y / dbu, (x + count * step) / dbu))
+    if not rows:
+        raise CheckError("DEF has no rows")
+    design["rows"] = rows
 
     pins = {}
     for item in sections(text, "PINS"):
@@ -192,15 +214,7 @@ class Checker:
         print("checking utilization")
         left, bottom, right, top = self.core()
         core_area = (right - left) * (top - bottom)
-        used = 0.0
-        macro_area = 0.0
-        for master, *_ in self.design["components"].values():
-            width, height, kind = self.master(master)
-            if kind.startswith("CORE SPACER") or "DECAP" in master.upper() or master.startswith("FILLER"):
-                continue
-            used += width * height
-            if kind.startswith("BLOCK"):
-                macro_area += width * height
+        used, macro_area = used_area(self.design["components"], self.masters)
         utilization = 100.0 * used / core_area
         print(f"  core {right - left:.3f} x {top - bottom:.3f} um, utilization {utilization:.2f}%")
         if self.is_top():
