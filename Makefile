@@ -259,14 +259,5 @@ image:
 # Netlist verification
 include flow/verify.mk
 
-# Collect the hand-off views of a level: GDS, netlist, parasitics, DEF, constraints by
-# mode, and the abstract's LEF and Liberty of each corner
-HANDOFF_DIR ?= $(BUILD)/handoff
-.PHONY: handoff
-handoff: $(BUILD)/6_final.gds
-	$(MAKE) --no-print-directory LEVEL=$(LEVEL) REV=$(REV) THREADS=1 abstract
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.def $(HANDOFF_DIR)/
-	cp $(ABSTRACT_DIR)/$(LEVEL).lef $(ABSTRACT_DIR)/$(LEVEL).*.lib $(HANDOFF_DIR)/
-	cp constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc $(HANDOFF_DIR)/
-	@echo "handoff: $(LEVEL) $(REV) views in $(HANDOFF_DIR)"
+# Hand-off views of every level and revision
+include flow/handoff.mk

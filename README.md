@@ -111,11 +111,20 @@ placed level, `make abstracts LEVEL=siwa_pvf` before the top, `make fourstate`,
 `make flat_timing REV=base` for the whole design, and `make image` for a
 picture. The bench by hand is described in [tb/README.rst](tb/README.rst).
 
-`make handoff LEVEL=sector_acc REV=base` collects a level's hand-off views in
-`build/LEVEL-REV/handoff/`: the GDS, the netlist, the parasitics, the DEF, the
-constraints of both modes, and the LEF and the Liberty of each corner from the
-level's abstract. The `signoff` command runs
-on the same files as `signoff run signoff/LEVEL.toml -D revision=REV`.
+`make handoff` collects the hand-off views of both revisions in
+`build/handoff/REV/LEVEL/` (or under `HANDOFF_DIR`), the partitions before the top.
+Each level's folder holds its GDS (the top's with the partitions merged in), the
+netlist with scan, the SPEF of the slow and fast corners, the SDC of both modes and
+the pin order, and each partition's folder also holds its LEF and the Liberty of the
+slow, fast and typical corners, which are written again from the routed database
+into `ABSTRACT_DIR`. The layouts must be built first with `make gds`, and a missing or
+outdated one stops the target. Because the platform has a single extraction corner,
+both SPEF files of a level are the same extraction, and `manifest.txt` says so beside
+the sha256 of every file, the commit and the layout run that you give as
+`HANDOFF_RUN=N`.
+
+The `signoff` command reads the layouts in `build/LEVEL-REV/` as
+`signoff run signoff/LEVEL.toml -D revision=REV`.
 
 ## Documents
 
