@@ -4,7 +4,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-THREADS="${THREADS:-3}"
+# CI's own thread count for each layout and sign-off run. THREADS is set here and not
+# read, because make ci exports the Makefile's THREADS (8), which would give the four
+# side-by-side partition layouts 32 threads on a 15-core machine.
+CI_THREADS="${CI_THREADS:-3}"
+export THREADS="$CI_THREADS"
 PARTITIONS="sector_acc vertex_ranker"
 LEVELS="sector_acc vertex_ranker siwa_pvf"
 REVISIONS="base final"
@@ -39,14 +43,19 @@ step() {
     account "$name" $? $((SECONDS - start))
 }
 
-# Start a step in the background; collect it after wait
-background() {
+# Run one named step and keep its exit code and time for collect
+record() {
     local name="$1"
     shift
+    local start=$SECONDS
     echo "ci: $name started"
-    ( start=$SECONDS
-      "$@" > "$LOG_ROOT/$name.log" 2>&1
-      echo "$? $((SECONDS - start))" > "$LOG_ROOT/$name.rc" ) &
+    "$@" > "$LOG_ROOT/$name.log" 2>&1
+    echo "$? $((SECONDS - start))" > "$LOG_ROOT/$name.rc"
+}
+
+# Start a step in the background; collect it after wait
+background() {
+    record "$@" &
 }
 
 collect() {
@@ -69,7 +78,7 @@ blocked() {
 signoff_partial() {
     local out="$1"
     shift
-    signoff run "$@" --out "$out" -j "$THREADS" | tee /dev/stderr | tail -1 | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
+    signoff run "$@" --out "$out" -j "$CI_THREADS" | tee /dev/stderr | tail -1 | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
 rm -f "$LOG_ROOT"/*.rc
@@ -79,38 +88,54 @@ step lock signoff lock
 step model-selftest python3 -m pytest -q tests/test_model.py
 step cases-match-generator python3 tests/gen_cases.py --check
 
+# Bench, mutants and coverage of one level, one after another
+function_checks() {
+    local level="$1"
+    for rev in $REVISIONS; do
+        record "bench-$level-$rev" signoff_partial "$LOG_ROOT/signoff/$level-$rev" \
+            "signoff/$level.toml" -D "revision=$rev" --only lock,design,bench
+    done
+    record "mutants-$level" signoff_partial "$LOG_ROOT/signoff/$level-mutants" \
+        "signoff/$level.toml" --only mutants
+    record "coverage-$level" signoff_partial "$LOG_ROOT/signoff/$level-coverage" \
+        "signoff/$level.toml" --only coverage
+}
+
 # Partitions through routing, all four side by side
+partition_jobs=()
 for rev in $REVISIONS; do
     for level in $PARTITIONS; do
-        background "flow-$level-$rev" make finish LEVEL=$level REV=$rev THREADS=$THREADS
+        background "flow-$level-$rev" make finish LEVEL=$level REV=$rev THREADS=$CI_THREADS
+        partition_jobs+=($!)
     done
 done
 
-# Bench and mutants at every level while the partitions are laid out
-for level in $LEVELS; do
-    for rev in $REVISIONS; do
-        step "bench-$level-$rev" signoff_partial "$LOG_ROOT/signoff/$level-$rev" \
-            "signoff/$level.toml" -D "revision=$rev" --only lock,design,bench
-    done
-    step "mutants-$level" signoff_partial "$LOG_ROOT/signoff/$level-mutants" \
-        "signoff/$level.toml" --only mutants
-    step "coverage-$level" signoff_partial "$LOG_ROOT/signoff/$level-coverage" \
-        "signoff/$level.toml" --only coverage
-done
-wait
+# Run each level's function checks in a lane of their own beside the layouts. The top's
+# lane starts at once on the threads that the four partition layouts leave, and the
+# partitions' lanes start with the top's two layouts. Every run keeps CI_THREADS, so that
+# its results do not depend on how the lanes meet.
+function_checks siwa_pvf &
+wait "${partition_jobs[@]}"
 for rev in $REVISIONS; do
     for level in $PARTITIONS; do
         collect "flow-$level-$rev"
     done
 done
+for level in $PARTITIONS; do
+    function_checks "$level" &
+done
 
 # Top level on the routed partitions' abstracts, both revisions side by side
+top_jobs=()
 for rev in $REVISIONS; do
     if [ -f "build/sector_acc-$rev/6_final.odb" ] && [ -f "build/vertex_ranker-$rev/6_final.odb" ]; then
-        background "flow-siwa_pvf-$rev" bash -c "make abstracts LEVEL=siwa_pvf REV=$rev && make finish LEVEL=siwa_pvf REV=$rev THREADS=$THREADS"
+        background "flow-siwa_pvf-$rev" bash -c "make abstracts LEVEL=siwa_pvf REV=$rev && make finish LEVEL=siwa_pvf REV=$rev THREADS=$CI_THREADS"
+        top_jobs+=($!)
     fi
 done
-wait
+if [ "${#top_jobs[@]}" -gt 0 ]; then
+    wait "${top_jobs[@]}"
+fi
 for rev in $REVISIONS; do
     if [ -f "build/sector_acc-$rev/6_final.odb" ] && [ -f "build/vertex_ranker-$rev/6_final.odb" ]; then
         collect "flow-siwa_pvf-$rev"
@@ -129,6 +154,9 @@ for level in $LEVELS; do
         fi
         step "stage-report-$name" python3 scripts/check_stage_report.py "build/$name/reports/6_final.rpt" "$name" signoff/pending
         step "floorplan-check-$name" make check LEVEL=$level REV=$rev
+        if [ "$rev" = final ] && [ "$level" != siwa_pvf ]; then
+            step "routed-utilization-$name" make check_routed LEVEL=$level REV=$rev
+        fi
         step "constraints-$name" make constraints LEVEL=$level REV=$rev
         step "fourstate-$name" make fourstate LEVEL=$level REV=$rev
         step "scanshift-$name" make scanshift LEVEL=$level REV=$rev
@@ -155,6 +183,16 @@ done
 
 # Feed points of the committed configuration equal the grid's
 step power-sources-match-grid cmp <(grep -v '^#' signoff/siwa_pvf.power.toml) build/siwa_pvf-base/power_sources.toml
+
+# Function checks, once every lane has ended
+wait
+for level in $LEVELS; do
+    for rev in $REVISIONS; do
+        collect "bench-$level-$rev"
+    done
+    collect "mutants-$level"
+    collect "coverage-$level"
+done
 
 echo "ci: failed steps: ${failed_steps[*]:-none}"
 echo "$passed passed, $failed failed"
