@@ -22,12 +22,13 @@ add_pdn_connect -grid core_grid -layers {M5 M6}
 # its middle. Sign-off feeds a macro's current into the middle of each M4 supply pin, and
 # on a short macro with few pins the path along the 0.096 um pin to the nearest regular
 # strap took most of the partition's drop.
+if {![info exists centred_halo]} { set centred_halo {2.0 2.0 2.0 2.0} }
 if {[info exists centred_macros]} {
     foreach master_name $centred_macros {
         set master [[ord::get_db] findMaster $master_name]
         set middle [expr {[$master getWidth] / 2.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
         define_pdn_grid -name ${master_name}_grid -voltage_domains CORE -macro -cells $master_name \
-            -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+            -orient {R0 R180 MX MY} -halo $centred_halo
         add_pdn_stripe -grid ${master_name}_grid -layer M5 -width 0.312 -spacing 0.072 \
             -pitch 0.9 -offset [expr {fmod($middle - 0.192, 0.9)}]
         add_pdn_connect -grid ${master_name}_grid -layers {M4 M5}

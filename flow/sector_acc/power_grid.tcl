@@ -30,6 +30,13 @@ set m6_strap_pitch 2.7
 # Give the ambiguous lists, 6 um tall with nine pins a rail, straps of their own
 set centred_macros {fakeram7_64x28}
 
+# End the lists' grids 0.11 to 0.16 um from the nearest row rails above and below. With a
+# 2.0 um halo, the lower list's grid ended 22 nm above a VDD rail (y = 106.65 um), the core
+# straps stopped short of it, and that rail had no via up for 2 um. A clock buffer placed on
+# it dropped 0.56% (run 24). The lists' bottoms sit 0.132 and 0.18 um above a rail, rails are
+# 0.27 um apart, and a halo of 1.91 um puts both edges between rails.
+set centred_halo {2.0 1.91 2.0 1.91}
+
 # Build the common grid around the strips, then free them for signal wires
 source flow/power_grid.tcl
 foreach keepout $keepouts {
