@@ -158,6 +158,53 @@ foreach corner {slow fast} {
     }
 }
 
+# Clock arrival at the registers of each copy against the top's own, midway between the
+# early and late derates. This is the offset into the partitions that the top's clock balance
+# aims at, and the figure that its estimates from the partitions' views are held to.
+proc clock_arrival_mid {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(core_clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text whole early late]} {
+        error "flat timing: no rising clock arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2}]
+}
+set groups [dict create]
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[get_property [$pin instance] is_macro]} continue
+    set name [get_full_name $pin]
+    set group $top
+    dict for {level instances} $copies {
+        foreach instance $instances {
+            if {[string first "$instance/" $name] == 0} { set group $instance }
+        }
+    }
+    dict lappend groups $group $pin
+}
+set offsets [open $out_dir/clock_offset.rpt w]
+foreach corner {slow fast} {
+    set means [dict create]
+    dict for {group pins} $groups {
+        set step [expr {max(1, [llength $pins] / 400)}]
+        set arrivals {}
+        for {set index 0} {$index < [llength $pins]} {incr index $step} {
+            lappend arrivals [clock_arrival_mid [lindex $pins $index] $corner]
+        }
+        set arrivals [lsort -real $arrivals]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        dict set means $group $mean
+        puts $offsets [format "%s %-10s registers %6d sampled %4d min %.1f mean %.1f max %.1f ps" $corner $group \
+            [llength $pins] [llength $arrivals] [lindex $arrivals 0] $mean [lindex $arrivals end]]
+    }
+    set top_mean [dict get $means $top]
+    dict for {group mean} $means {
+        if {$group eq $top} continue
+        puts $offsets [format "%s %-10s offset %+.1f ps" $corner $group [expr {$mean - $top_mean}]]
+        puts [format "flat timing: %s %s registers %+.1f ps from the top's mean clock arrival" $corner $group \
+            [expr {$mean - $top_mean}]]
+    }
+}
+close $offsets
+
 # Paths into and out of each copy, the channels between partitions among them
 dict for {level instances} $copies {
     foreach instance $instances {

@@ -13,34 +13,10 @@ proc clock_pin_of {inst} {
     error "clock balance: [$inst getName] has no clock pin"
 }
 
-# Mean clock arrival of the top's own registers, midway between the derates
-proc top_mean_arrival {corner} {
-    set arrivals {}
-    foreach pin [all_registers -clock_pins -edge_triggered] {
-        if {[get_property [$pin instance] is_macro]} continue
-        lappend arrivals [lindex [clock_arrival $pin $corner] 0]
-    }
-    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
-# Mean clock arrival of the partitions' own registers, each at its pin plus the insertion
-# delay of its view, less the top's mean
-proc partition_offset {partitions corner} {
-    set view_files [expr {$corner eq "slow" ? $::env(MACRO_LIB_FILES) : $::env(FAST_MACRO_LIB_FILES)}]
-    set total 0.0
-    foreach inst $partitions {
-        set master [[$inst getMaster] getName]
-        set view [lsearch -inline -glob $view_files "*/$master.$corner.lib"]
-        if {$view eq ""} {
-            error "clock balance: no $corner view of $master"
-        }
-        set pin [get_pins [$inst getName]/clk]
-        set slew [get_property $pin slew_max_rise]
-        set insertion [expr {([table_value [view_clock_tree_table $view min_clock_tree_path] $slew] \
-            + [table_value [view_clock_tree_table $view max_clock_tree_path] $slew]) / 2}]
-        set total [expr {$total + [lindex [clock_arrival $pin $corner] 0] + $insertion}]
-    }
-    return [expr {$total / [llength $partitions] - [top_mean_arrival $corner]}]
+# Mean of the partitions' offsets from the top's mean clock arrival, which the balance aims at
+proc partition_offset {corner} {
+    set offsets [lmap {name figures} [partition_offsets $corner] { lindex $figures 4 }]
+    return [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
 }
 
 # What a clock net reaches: {partitions registers}
@@ -112,16 +88,15 @@ proc balance_buffers {} {
 proc larger_offset {offsets} {
     tcl::mathfunc::max {*}[lmap corner {slow fast} { expr {abs([dict get $offsets $corner])} }]
 }
-set partitions [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
 set root [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
 set limits {slow 10.0 fast 10.0}
 for {set level 1} {$level <= 4} {incr level} {
     set before {}
     set late 1
     foreach corner {slow fast} {
-        set offset [partition_offset $partitions $corner]
+        set offset [partition_offset $corner]
         dict set before $corner $offset
-        puts [format "clock balance: %s partitions %+.1f ps after the top's registers" $corner $offset]
+        puts [format "clock balance: %s partitions %+.1f ps after the top's registers, on the mean" $corner $offset]
         if {$offset <= [dict get $limits $corner]} { set late 0 }
     }
     if {!$late} break
@@ -130,7 +105,7 @@ for {set level 1} {$level <= 4} {incr level} {
     set heads [delay_registers [[$root findITerm Y] getNet]]
     set after {}
     foreach corner {slow fast} {
-        dict set after $corner [partition_offset $partitions $corner]
+        dict set after $corner [partition_offset $corner]
         dict set limits $corner [expr {([dict get $before $corner] - [dict get $after $corner]) / 2}]
     }
     puts "clock balance: buffer $level ahead of $heads parts of the tree"
@@ -143,8 +118,8 @@ for {set level 1} {$level <= 4} {incr level} {
             $level [dict get $after slow] [dict get $after fast] [llength $new_buffers]]
         remove_buffers {*}$new_buffers
         foreach corner {slow fast} {
-            puts [format "clock balance: %s partitions %+.1f ps after the top's registers" $corner \
-                [partition_offset $partitions $corner]]
+            puts [format "clock balance: %s partitions %+.1f ps after the top's registers, on the mean" $corner \
+                [partition_offset $corner]]
         }
         break
     }

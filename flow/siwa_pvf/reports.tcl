@@ -44,53 +44,70 @@ proc clock_arrival {pin corner} {
     return [list [expr {($early + $late) / 2}] $early $late]
 }
 
-# Compare each partition's own registers, at its pin arrival plus the insertion delay that its
-# view gives, with the top's own registers. Times are midway between the early and late
-# derates, so the spread holds no derate. The view's insertion is read at the worst slew of
-# either corner at the pin, which can overstate it at the fast corner by a few ps.
+# Rising clock arrivals of the top's own registers, clock gates and macros left out, sorted
+proc top_register_arrivals {corner} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        if {[get_property [$pin instance] is_macro]} continue
+        lappend arrivals [lindex [clock_arrival $pin $corner] 0]
+    }
+    return [lsort -real $arrivals]
+}
+
+proc top_mean_arrival {corner} {
+    set arrivals [top_register_arrivals $corner]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Offset of each partition's own registers from the top's mean, at its pin arrival plus the
+# insertion delay that its view gives: {instance {pin slew insertion registers offset} ...}.
+# Times are midway between the early and late derates, so the spread holds no derate. The
+# view's insertion is read at the worst slew of either corner at the pin, which can
+# overstate it at the fast corner by a few ps. Flat timing of the routed levels read each
+# offset within 3 ps of this (run 23).
+proc partition_offsets {corner} {
+    set view_files [expr {$corner eq "slow" ? $::env(MACRO_LIB_FILES) : $::env(FAST_MACRO_LIB_FILES)}]
+    set mean [top_mean_arrival $corner]
+    set offsets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set master [[$inst getMaster] getName]
+        set view [lsearch -inline -glob $view_files "*/$master.$corner.lib"]
+        if {$view eq ""} {
+            error "boundary skew: no $corner view of $master"
+        }
+        set pin [get_pins [$inst getName]/clk]
+        set slew [get_property $pin slew_max_rise]
+        set insertion [expr {([table_value [view_clock_tree_table $view min_clock_tree_path] $slew] \
+            + [table_value [view_clock_tree_table $view max_clock_tree_path] $slew]) / 2}]
+        set arrival [lindex [clock_arrival $pin $corner] 0]
+        set inside [expr {$arrival + $insertion}]
+        dict set offsets [$inst getName] [list $arrival $slew $insertion $inside [expr {$inside - $mean}]]
+    }
+    return $offsets
+}
+
+# Report each partition's offset and the largest, which is the figure to quote for the
+# boundary; the clock balance aims at their mean
 proc report_level {stage} {
     if {![info exists ::clock_tree_built] || !$::clock_tree_built} return
-    set block [ord::get_db_block]
     set file [open $::reports/$stage.boundary.rpt w]
     set summary {}
     foreach corner {slow fast} {
-        set view_files [expr {$corner eq "slow" ? $::env(MACRO_LIB_FILES) : $::env(FAST_MACRO_LIB_FILES)}]
-
-        # Top registers, clock gates and macros left out
-        set top {}
-        foreach pin [all_registers -clock_pins -edge_triggered] {
-            set inst [$pin instance]
-            if {[get_property $inst is_macro]} continue
-            lappend top [lindex [clock_arrival $pin $corner] 0]
-        }
-        set top [lsort -real $top]
+        set top [top_register_arrivals $corner]
         set mean [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
         puts $file [format "%s top_registers %d min %.1f mean %.1f max %.1f ps" $corner [llength $top] \
             [lindex $top 0] $mean [lindex $top end]]
-
-        # Partitions, by their views
         set worst 0.0
-        foreach inst [$block getInsts] {
-            set master [[$inst getMaster] getName]
-            if {![[$inst getMaster] isBlock]} continue
-            set view [lsearch -inline -glob $view_files "*/$master.$corner.lib"]
-            if {$view eq ""} {
-                error "boundary skew: no $corner view of $master"
-            }
-            set pin [get_pins [$inst getName]/clk]
-            set slew [get_property $pin slew_max_rise]
-            set insertion [expr {([table_value [view_clock_tree_table $view min_clock_tree_path] $slew] \
-                + [table_value [view_clock_tree_table $view max_clock_tree_path] $slew]) / 2}]
-            set arrival [lindex [clock_arrival $pin $corner] 0]
-            set inside [expr {$arrival + $insertion}]
-            set offset [expr {$inside - $mean}]
+        dict for {name figures} [partition_offsets $corner] {
+            lassign $figures arrival slew insertion inside offset
             if {abs($offset) > abs($worst)} { set worst $offset }
             puts $file [format "%s %s pin %.1f slew %.1f insertion %.1f registers %.1f offset %+.1f ps" \
-                $corner [$inst getName] $arrival $slew $insertion $inside $offset]
+                $corner $name $arrival $slew $insertion $inside $offset]
         }
         puts $file [format "%s boundary_offset_worst_ps %+.1f" $corner $worst]
         append summary [format ", %s %+.1f ps" $corner $worst]
     }
     close $file
-    puts "$stage: partition registers against the top's mean clock arrival$summary"
+    puts "$stage: largest offset of a partition's registers from the top's mean clock arrival$summary"
 }
