@@ -69,8 +69,12 @@ def main():
         "# Siwa-PVF hand-off",
         f"# Layout run: {run}",
         f"# Commit: {commit}, tree {state}",
-        "# Every file below was collected at this commit from the layouts of this run.",
     ]
+    if args.run.strip():
+        lines.append(f"# Every file below was collected at this commit from the layouts of {run}.")
+    else:
+        lines.append("# Every file below was collected at this commit.")
+    lines.append(f"# Check the files with sha256sum -c {MANIFEST_NAME} in this folder.")
     lines += [f"# {note}" for note in args.note]
     lines += ["# sha256, file", *rows]
 
