@@ -248,11 +248,13 @@ ci:
 	bash scripts/ci.sh
 
 # Draw a layout picture of the latest stage with the open OpenROAD
+# (IMAGE_NO_POWER=1 leaves the power and ground wiring out)
 IMAGE_STAGE ?= placed
-IMAGE_FILE ?= $(abspath $(BUILD))/images/$(LEVEL)-$(REV)-$(IMAGE_STAGE).png
+IMAGE_NO_POWER ?= 0
+IMAGE_FILE ?= $(abspath $(BUILD))/images/$(LEVEL)-$(REV)-$(IMAGE_STAGE)$(if $(filter 1,$(IMAGE_NO_POWER)),-no-power).png
 .PHONY: image
 image:
-	IMAGE_STAGE=$(IMAGE_STAGE) IMAGE_FILE=$(IMAGE_FILE) QT_QPA_PLATFORM=offscreen \
+	IMAGE_STAGE=$(IMAGE_STAGE) IMAGE_FILE=$(IMAGE_FILE) IMAGE_NO_POWER=$(IMAGE_NO_POWER) QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/image.tcl 2>&1 | tail -3
 	@test -s $(IMAGE_FILE)
 

@@ -8,6 +8,24 @@ foreach lef [concat $::env(SC_LEF_FILES) $::env(MACRO_LEF_FILES)] {
 }
 read_def $::env(RESULTS_DIR)/$stage.def
 
+# Leave the supply wiring out on request, because the mesh covers partitions, macros,
+# channels and pins alike. The wires are removed from this session's copy of the layout,
+# since the display controls that would hide them work only with a window.
+if {[info exists ::env(IMAGE_NO_POWER)] && $::env(IMAGE_NO_POWER) == 1} {
+    set supply_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} || [llength [$net getSWires]] == 0} continue
+        foreach wire [$net getSWires] {
+            odb::dbSWire_destroy $wire
+        }
+        lappend supply_nets [$net getName]
+    }
+    if {[llength $supply_nets] == 0} {
+        error "image: no power or ground wiring to leave out"
+    }
+    puts "image: left out the wiring of [join $supply_nets {, }]"
+}
+
 # Save the picture at a fixed width
 set image $::env(IMAGE_FILE)
 file mkdir [file dirname $image]
