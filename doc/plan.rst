@@ -523,6 +523,8 @@ Level                Core (um)             Utilization  Placed,      Placed,
 
 The placed figures are from run 3. The top's figures count only the rows of
 the strip and the north rows. The targets apply to the routed final revision.
+``make check_routed`` measures the partitions' final layouts from their DEF in
+the same way and fails outside 0.5 points of the target, and CI runs it.
 
 The ranker's final revision synthesizes to 15,845 um2 of cells (run 1). With
 25% added and 124 um2 of taps that is 19,930 um2, and at 60% the core needs

@@ -50,11 +50,12 @@ def main():
     utilization = 100.0 * used / (width * height)
     print(f"  core {width:.3f} x {height:.3f} um, cells and taps {used - macro_area:.1f} um2, macros {macro_area:.1f} um2")
     print(f"  utilization {utilization:.2f}%, target {args.target:g}% +- {args.band:g} points")
-    if abs(utilization - args.target) > args.band:
-        print(f"check_utilization: FAIL, {utilization:.2f}% is outside {args.target - args.band:g}% to {args.target + args.band:g}%")
-        return 1
-    print("check_utilization: PASS")
-    return 0
+    low, high = args.target - args.band, args.target + args.band
+    if low <= utilization <= high:
+        print("check_utilization: PASS")
+        return 0
+    print(f"check_utilization: FAIL, {utilization:.2f}% is outside {low:g}% to {high:g}%")
+    return 1
 
 
 if __name__ == "__main__":
