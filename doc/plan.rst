@@ -770,6 +770,121 @@ check the result by comparing the pin and macro placements of the two placed
 databases with ``scripts/compare_revisions.py``, which ``make ci`` runs at every
 level.
 
+Final drop
+----------
+
+Run 23 laid out both revisions of every level on the partition outlines sized
+at commit ``3dc82f0`` (``flow/outlines.mk``). The table below is generated from
+the flow's reports of that run by ``scripts/growth_table.py``. Synthesized
+cells are the standard cells of the synthesized netlist, without the SRAM
+macros and, at the top, without the five partitions. Placed cells are the
+standard cells after placement (scan flops swapped in, repair done) and the
+taps. Routed cells are those of the final database, with the clock tree and
+hold buffers, taps included and fill and decap left out, and the routed area
+is their area. Utilization is as in `Partition outlines`_, except that the
+top's figure takes the partitions as macros over its whole core.
+
+.. include:: growth_table.rst
+   :end-before: .. size per level
+
+The statement of work allows the final revision 8% of growth. The final
+revision adds 17.0% to the accumulator's synthesized cells and 26.8% to the
+ranker's, so both partitions exceed that figure. Both revisions still fit,
+because the outlines hold the final revision's content (`Partition
+outlines`_). After routing the growth is
+smaller (13.7% and 24.0%), because the taps and the clock tree do not grow
+with the logic. The top's own logic does not change. Its routed count moves
+with the hold buffers of the routing stages (1,625 in the base and 988 in the
+final revision), not with the prompt sum.
+
+Growth of the ranker by unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow synthesizes the ranker flat, so its report has no figures per
+module. The units were therefore counted in a separate synthesis of the ranker
+in both revisions, outside the build folder, with the project's synthesis
+script and settings and every module kept apart in the report while the logic
+is still optimized across module borders. Its totals are the flow's exactly
+(86,362 and 109,535 cells).
+
+==============================================  ==========  ===========  ======  ======
+Unit                                            Base cells  Final cells   Added  Growth
+==============================================  ==========  ===========  ======  ======
+``rnk_reassign``, without its key units             28,027       49,984  21,957  +78.3%
+``rnk_output``                                       1,639        2,116     477  +29.1%
+``rnk_gather``, without its key unit                 1,927        2,279     352  +18.3%
+``rnk_sorter``, first sort                           6,575        6,767     192   +2.9%
+``rnk_peak_list``                                   20,961       21,115     154   +0.7%
+``rnk_bin_summer``                                   6,063        6,108      45   +0.7%
+``rnk_key_unit``, five instances                     7,167        7,197      30   +0.4%
+``rnk_sorter``, second sort                          6,638        6,662      24   +0.4%
+``rnk_broadcast``                                    2,429        2,430       1    0.0%
+``rnk_settings``                                     1,550        1,549      -1   -0.1%
+``vertex_ranker`` itself, with its clock gates       3,386        3,328     -58   -1.7%
+Whole ranker                                        86,362      109,535  23,173  +26.8%
+==============================================  ==========  ===========  ======  ======
+
+The reassignment unit takes 95% of the ranker's growth and grows by 78%. It
+holds the sums of all 32 candidates in registers, in two copies by event
+parity, and every copy has its own 26-bit subtract-add so that changes to one
+candidate in back-to-back cycles all count (the second critical loop). The
+prompt sum is a third such sum beside the 26-bit weight sum and the 12-bit
+count. For every candidate it adds two 26-bit registers with their adders and
+load selects, and in front of them a 34-bit stage of lane-pair changes and an
+18-bit net change. With the 136 registers of the four lanes' prompt operands,
+that is 3,464 registers, and the synthesized unit gains 3,472 (from 5,186 to
+8,658). The prompt sum replaces nothing there, because the vertex word still
+carries the weight sum, so each copy of a candidate's sums grows from 38 to 64
+bits.
+The output unit gains the selection of the prompt field of the vertex word
+from 32 candidates and the gatherer the two 25-bit prompt adds and their sum.
+The small changes in units that the define does not touch come from the
+optimization across module borders.
+
+Pins and macros
+~~~~~~~~~~~~~~~
+
+``scripts/compare_revisions.py`` compared the placed databases of the two
+revisions at every level of run 23 and printed:
+
+::
+
+   $ python3 scripts/compare_revisions.py build/sector_acc-base/placed.def build/sector_acc-final/placed.def
+   compare_revisions: 534 pins and 14 macros in the base revision
+   compare_revisions: PASS, pins and macros identical
+   $ python3 scripts/compare_revisions.py build/vertex_ranker-base/placed.def build/vertex_ranker-final/placed.def
+   compare_revisions: 1746 pins and 0 macros in the base revision
+   compare_revisions: PASS, pins and macros identical
+   $ python3 scripts/compare_revisions.py build/siwa_pvf-base/placed.def build/siwa_pvf-final/placed.def
+   compare_revisions: 632 pins and 5 macros in the base revision
+   compare_revisions: PASS, pins and macros identical
+
+The pins and macros of both revisions are identical at every level. At the
+top, the five macros are the partitions.
+
+Size of the design
+~~~~~~~~~~~~~~~~~~
+
+The statement of work estimates about 315,000 placed cells, made up of
+55,000 for each accumulator, 70,000 for the ranker and 25,000 for the top.
+K is 32, the largest value that the architects accept, so the table gives the
+planned size of the design. It counts the placed cells of run 23 (standard
+cells and taps, without the 56 SRAM macros).
+
+.. include:: growth_table.rst
+   :start-after: .. size per level
+
+The final revision places 300,135 cells and the base revision 251,738. In
+the final revision the accumulator comes to about three quarters of its
+estimate, because its
+histogram and track buffers are in SRAMs. The ranker places 125,115 cells in
+the final revision, about 1.8 times its estimate, and most of the difference
+is in the per-candidate sums of the reassignment. The top comes to about a
+fifth of its estimate, because it holds only the pin registers, the fan-out,
+the configuration decoder and the output registers. The design is neither
+padded nor cut to meet the estimate: no logic is added to reach a size, and K
+is not lowered.
+
 Reset and configuration
 -----------------------
 
