@@ -130,5 +130,6 @@ The `signoff` command reads the layouts in `build/LEVEL-REV/` as
 
 - [doc/plan.rst](doc/plan.rst): the specification, with floorplan and clocking
 - [doc/interface.rst](doc/interface.rst): everything seen at the ports
+- [doc/integration.rst](doc/integration.rst): placing the block, its pins, budgets, power and scan hookup
 - [doc/design_review.rst](doc/design_review.rst): the plan review and what covers each finding
 - [runs/](runs/runs.rst): the run table and records
