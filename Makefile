@@ -115,9 +115,10 @@ export CTS_APPLY_NDR := half
 export PRE_CTS_SCRIPT POST_ROUTE_SCRIPT
 
 # Repair margins in ps. The hold margin covers the 4 to 6 ps by which hold inside a block
-# reads worse in flat timing at the level above.
+# reads worse in flat timing at the level above. A level's settings can raise it.
 export SETUP_MARGIN := 10
-export HOLD_MARGIN := 6
+HOLD_MARGIN ?= 6
+export HOLD_MARGIN
 
 # Routing, fill and extraction
 export ROUTING_LAYER_ADJUSTMENTS := M2 0.25 M3 0.15 M4 0.1 M5 0.1 M6 0.1

@@ -48,6 +48,12 @@ export SCAN_SPLICE := 1
 # Placement: the north pin registers are fixed below their pins first
 export PRE_PLACE_SCRIPT := flow/siwa_pvf/pin_registers.tcl
 
+# Hold repair margin in ps. The ports are timed against the mean clock arrival of every
+# register. Flat timing sees the partitions' own registers, which put that reference about
+# 11 ps later than the partitions' views do here, and an output port missed hold by 0.5 ps
+# there that the flow read at +10.4 ps (run 23). The 6 ps of the partitions gets those 11 ps.
+HOLD_MARGIN := 17
+
 # Clock tree: the root goes in the north rows below the clock pin
 PRE_CTS_SCRIPT := flow/siwa_pvf/clock_root.tcl
 
