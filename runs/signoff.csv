@@ -15,18 +15,18 @@ sector_acc-base,timed_endpoints,36480
 sector_acc-base,wire_length_um,237371
 sector_acc-final,bench_cycles_per_event,576
 sector_acc-final,bench_latency_cycles,698
-sector_acc-final,cell_area_um2,7357.72
-sector_acc-final,core_area_um2,17848.8
-sector_acc-final,die_area_um2,18433.8
+sector_acc-final,cell_area_um2,7366.92
+sector_acc-final,core_area_um2,18192.6
+sector_acc-final,die_area_um2,18783.9
 sector_acc-final,excepted_endpoints,0
 sector_acc-final,exceptions,2
-sector_acc-final,hold_slack_ns,0.007178
+sector_acc-final,hold_slack_ns,0.008335
 sector_acc-final,period_ns,0.7797
-sector_acc-final,power_mw,138.427
-sector_acc-final,setup_slack_ns,0.030075
+sector_acc-final,power_mw,138.397
+sector_acc-final,setup_slack_ns,0.031766
 sector_acc-final,synth_cells,37003
 sector_acc-final,timed_endpoints,41976
-sector_acc-final,wire_length_um,270472
+sector_acc-final,wire_length_um,271388
 siwa_pvf-base,bench_cycles_per_event,576
 siwa_pvf-base,bench_latency_cycles,698
 siwa_pvf-base,cell_area_um2,785.41
