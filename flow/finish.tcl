@@ -27,7 +27,7 @@ foreach corner {slow fast} {
 }
 report_corners 6_final.routed
 
-# Repair hold on the extracted wires, with the margins of the earlier stages
+# Repair hold, then setup, on the extracted wires
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers
 set pins_before [net_pins]
@@ -39,6 +39,10 @@ if {$::env(POST_ROUTE_SCRIPT) ne ""} {
     source $::env(POST_ROUTE_SCRIPT)
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Repair setup where routing or the hold buffers left less than 5 ps, which the new
+# buffers' wires can lose once extracted. A level that routed with more keeps its layout.
+repair_timing -setup -setup_margin 5
 detailed_placement
 check_placement -verbose
 
