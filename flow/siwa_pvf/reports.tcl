@@ -63,8 +63,8 @@ proc top_mean_arrival {corner} {
 # insertion delay that its view gives: {instance {pin slew insertion registers offset} ...}.
 # Times are midway between the early and late derates, so the spread holds no derate. The
 # view's insertion is read at the worst slew of either corner at the pin, which can
-# overstate it at the fast corner by a few ps. Flat timing of the routed levels read each
-# offset within 3 ps of this (run 23).
+# overstate it at the fast corner by a few ps. Against flat timing of the routed levels each
+# offset read up to 2 ps later at the slow corner and 6 ps later at the fast one (run 23).
 proc partition_offsets {corner} {
     set view_files [expr {$corner eq "slow" ? $::env(MACRO_LIB_FILES) : $::env(FAST_MACRO_LIB_FILES)}]
     set mean [top_mean_arrival $corner]
