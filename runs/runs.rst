@@ -40,6 +40,12 @@ one.
    "18", "sector_acc", "final", "5223aae", "routed", "+14.9", "0", "+6.4", "0 (4)", "0", "47,071", "63.2", "7.2", "7,358"
    "18", "siwa_pvf", "base", "43f8bed", "routed", "+144.6", "0", "+12.4", "0", "0", "5,577", "85.7", "0.3", "785"
    "18", "siwa_pvf", "final", "43f8bed", "routed", "+151.0", "0", "+10.7", "0", "0", "5,111", "85.7", "0.3", "745"
+   "23", "sector_acc", "base", "3c09f54", "routed", "+17.0", "0", "+6.2", "0 (6)", "0", "41,514", "56.8", "6.7", "6,417"
+   "23", "sector_acc", "final", "3c09f54", "routed", "+22.5", "0", "+6.9", "0 (3)", "0", "47,449", "62.0", "6.7", "7,367"
+   "23", "vertex_ranker", "base", "3c09f54", "routed", "+2.9", "0", "+6.3", "0 (1)", "0", "105,090", "48.3", "17.3", "15,781"
+   "23", "vertex_ranker", "final", "3c09f54", "routed", "+5.4", "0", "+4.2", "0 (3)", "0", "132,855", "60.0", "16.8", "19,623"
+   "23", "siwa_pvf", "base", "3c09f54", "routed", "+146.0", "0", "+17.8", "0 (1)", "0", "6,488", "85.8", "0.2", "858"
+   "23", "siwa_pvf", "final", "3c09f54", "routed", "+114.1", "0", "+19.1", "0", "0", "6,756", "85.8", "0.3", "879"
 
 Routed rows give the worse of the two corners for hold (the fast one), and in
 brackets the global router's edges that go over the derated capacity while the
