@@ -18,5 +18,5 @@ rails to it.
 
 Commit 72a7d19 gives the ranker its own grid script, which spreads 25 pairs
 over 24 pitches of 5.36 um, the outer pairs 0.3 um inside both edges. The
-whole run of the new layout (run 28) passed ``ir`` at 0.36% (VDD) and
-0.36% (VSS).
+whole run of the new layout (run 28) passed ``ir`` at 0.359% (VDD) and
+0.337% (VSS), at clock buffers in the middle of the core.

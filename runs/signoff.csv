@@ -55,3 +55,17 @@ vertex_ranker-base,setup_slack_ns,0.025101
 vertex_ranker-base,synth_cells,86362
 vertex_ranker-base,timed_endpoints,72520
 vertex_ranker-base,wire_length_um,675865
+vertex_ranker-final,bench_cycles_per_event,576
+vertex_ranker-final,bench_latency_cycles,698
+vertex_ranker-final,cell_area_um2,19622.7
+vertex_ranker-final,core_area_um2,32913.8
+vertex_ranker-final,die_area_um2,33747
+vertex_ranker-final,excepted_endpoints,0
+vertex_ranker-final,exceptions,2
+vertex_ranker-final,hold_slack_ns,0.007769
+vertex_ranker-final,period_ns,0.7797
+vertex_ranker-final,power_mw,47.2127
+vertex_ranker-final,setup_slack_ns,0.024846
+vertex_ranker-final,synth_cells,109535
+vertex_ranker-final,timed_endpoints,87192
+vertex_ranker-final,wire_length_um,899407
