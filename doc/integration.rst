@@ -255,12 +255,12 @@ transition, and the falling-edge tables are 10 to 30 ps longer.
 =================  =======  ==================  ==================
 Partition          Corner   Base (ps)           Final (ps)
 =================  =======  ==================  ==================
-``sector_acc``     slow     184.98 to 211.64    189.39 to 212.86
-``sector_acc``     typical  139.41 to 160.41    144.33 to 159.00
-``sector_acc``     fast     112.18 to 131.60    114.81 to 128.55
-``vertex_ranker``  slow     237.89 to 257.57    250.89 to 279.32
-``vertex_ranker``  typical  178.38 to 194.70    190.68 to 210.17
-``vertex_ranker``  fast     143.50 to 158.15    154.03 to 169.94
+``sector_acc``     slow     180.95 to 213.72    196.17 to 218.69
+``sector_acc``     typical  138.73 to 158.83    147.01 to 167.42
+``sector_acc``     fast     112.89 to 127.38    117.09 to 137.55
+``vertex_ranker``  slow     236.11 to 262.57    247.59 to 279.42
+``vertex_ranker``  typical  178.06 to 197.59    187.21 to 210.17
+``vertex_ranker``  fast     143.87 to 159.73    151.43 to 169.96
 =================  =======  ==================  ==================
 
 The ranker's tree is the deeper one at every corner, and the top's tree must
@@ -268,8 +268,15 @@ take up the difference ahead of the partitions' ``clk`` pins. After routing, the
 top balances its own registers against the partitions' at the leaves of its
 tree (``flow/siwa_pvf/post_route.tcl``, run 18).
 
-The settled measure of the top's clock offset into the partitions is given in
-the run record *Clock offset* in ``runs/``.
+The top's clock offset into a partition is the mean clock arrival of the
+partition's own registers less that of the top's own registers. The top's
+finish stage gives it per partition in ``reports/6_final.boundary.rpt``, from
+the clock pin's arrival plus the insertion delay of the partition's view.
+Against flat timing that figure reads up to 2 ps later at the slow corner and
+6 ps later at the fast one, so it is the one to quote (run 29). On the layouts
+of run 23 the largest offset is +13.8 ps (slow) and +10.5 ps (fast) in the
+base revision, and -19.0 ps (slow) and +14.5 ps (fast) in the final one, at
+most 19 ps either way.
 
 The top's finish stage reports the clock latency from the block's ``clk`` pin,
 the partitions included (``reports/6_final.latency.slow.rpt`` and

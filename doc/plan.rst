@@ -470,24 +470,24 @@ Every level has a core margin of 1.08 um.
 =====================================  ==================================
 Item                                   Size (um)
 =====================================  ==================================
-Die                                    449.334 x 285.39 (1.574:1)
-Core                                   447.174 x 283.23
-``sector_acc`` die, four               150.714 x 122.31
-``vertex_ranker`` die                  132.786 x 256.23
-Channel west of the ranker             6.486
-Channel east of the ranker             6.444
+Die                                    453.978 x 285.39 (1.591:1)
+Core                                   451.818 x 283.23
+``sector_acc`` die, four               153.576 x 122.31
+``vertex_ranker`` die                  131.706 x 256.23
+Channel west of the ranker             6.456
+Channel east of the ranker             6.438
 Channel between the rows               11.61
 South strip                            18.36 of rows
-North rows                             8.64, from x = 154.7 to 294.7
+North rows                             8.64, from x = 157.0 to 297.0
 =====================================  ==================================
 
-The core is 2 x 150.714 + 132.786 + 2 x 6.48 = 447.174 um wide and
+The core is 2 x 153.576 + 131.706 + 2 x 6.48 = 451.818 um wide and
 18.36 + 256.23 + 8.64 = 283.23 um high. The ranker's die is as high as both
 rows and the channel between them (2 x 122.31 + 11.61 = 256.23 um). The
 channel is chosen so that the top row's link pins sit an exact number of M4
 tracks above the bottom row's, on the same tracks as the ranker's pins. The
 partitions are placed on the routing tracks, and the east pair one M5 track
-west of flush, which leaves the side channels at 6.486 um (west) and 6.444 um
+west of flush, which leaves the side channels at 6.456 um (west) and 6.438 um
 (east). The bottom of the partitions is on a multiple of 2.16 um, where rows
 and M4 tracks meet.
 
@@ -504,47 +504,43 @@ from both ends (run 3).
 Partition outlines
 ~~~~~~~~~~~~~~~~~~
 
-The outlines are sized from the final revision's synthesized area, because
-the same outlines must hold both revisions. The cell area is grown by 25% for
-scan, the clock tree, hold buffers and repair, and taps and macros are added.
-A first allowance of 15% was too small: the scan swap alone adds 13%
-to the accumulator, whose cells are 28% flops, and placement reached +18%
-(run 3). Utilization is standard-cell area (taps included, fill and decap
-left out) plus macro area, over core area.
+The same outlines must hold both revisions, so they are sized from the final
+revision. Utilization is standard-cell area (taps included, fill and decap
+left out) plus macro area, over core area, and the targets apply to the
+routed final revision. The heights are fixed by the link pins and the channel
+between the accumulator rows, so the widths take what the targets give, in
+whole sites of 0.054 um.
 
-===================  ====================  ===========  ===========  ===========
-Level                Core (um)             Utilization  Placed,      Placed,
-                                           target       final        base
-===================  ====================  ===========  ===========  ===========
-``sector_acc``       148.554 x 120.15      62%          59.9%        54.6%
-``vertex_ranker``    130.626 x 254.07      60%          56.2%        44.7%
-``siwa_pvf``         447.174 x 283.23      none set     9.0%         8.7%
-===================  ====================  ===========  ===========  ===========
+The first outlines grew the final revision's synthesized cell area by 25% for
+scan, the clock tree, hold buffers and repair (run 1). Routed, that put the
+accumulator at 63.2% (run 18) and the ranker at 59.5% (run 4). The outlines
+are now sized from that routed content:
 
-The placed figures are from run 3. The top's figures count only the rows of
-the strip and the north rows. The targets apply to the routed final revision.
-``make check_routed`` measures the partitions' final layouts from their DEF in
-the same way and fails outside 0.5 points of the target, and CI runs it.
+===================  ==============  ===========  ================  ===========
+Level                Routed content  Target       Core (um)         Routed,
+                     (um2)                                          final
+===================  ==============  ===========  ================  ===========
+``sector_acc``       11,280          62%          151.416 x 120.15  62.04%
+``vertex_ranker``    19,747          60%          129.546 x 254.07  59.99%
+===================  ==============  ===========  ================  ===========
 
-The ranker's final revision synthesizes to 15,845 um2 of cells (run 1). With
-25% added and 124 um2 of taps that is 19,930 um2, and at 60% the core needs
-33,216 um2. Its height is set by the two accumulator rows and the channel
-between them (254.07 um), so its width is 130.7 um, and the core of
-130.626 x 254.07 um (33,188 um2) comes to 60.1%. The accumulator's final
-revision synthesizes to 5,579 um2 of cells beside 3,867 um2 of macros. With
-25% added, 50 um2 of taps and the macros that is 10,890 um2, which its core
-(17,849 um2) holds at 61.0%.
+The accumulator needs 11,280 / 0.62 = 18,194 um2, or 151.43 um at a height of
+120.15 um, and takes 2,804 sites (151.416 um). The ranker needs
+19,747 / 0.60 = 32,912 um2, or 129.54 um at 254.07 um, and takes 2,399 sites
+(129.546 um). The dies are 18,784 um2 and 33,747 um2, under the goals of
+18,790 um2 and 33,760 um2 in the limits, and the top's is 129,561 um2 against
+132,940 um2. The routed figures are from run 23. ``make check_routed``
+measures the partitions' final layouts from their DEF in the same way and
+fails outside 0.5 points of the target, and CI runs it. The placed figure of
+each level is held to the target as a ceiling by ``make check``.
 
-The base revision lands lower on the same outlines: 5.3 points for the
-accumulator and 11.5 for the ranker (runs 1 and 3). The ranker's drop is the
-larger because the final revision adds 26% to it (`Revisions`_), and the
+The base revision lands lower on the same outlines: 5.2 points for the
+accumulator and 11.7 for the ranker (run 23). The ranker's drop is the larger
+because the final revision adds 27% to its cells (`Final drop`_), and the
 accumulator's is smaller because its macros do not change between revisions.
 
-The base revision places 250,225 cells with taps, against the statement of
-work's estimate of about 315,000 (run 1). The accumulator came out at about
-60% of its estimate, because its histogram and track buffer are in SRAMs, and
-the top at about a fifth, because it holds only registers and the
-configuration decoder. K = 32 is the largest value allowed.
+The cell count against the statement of work's estimate is given in `Final
+drop`_.
 
 Macro placement
 ~~~~~~~~~~~~~~~
