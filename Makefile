@@ -248,6 +248,12 @@ clean:
 ci:
 	bash scripts/ci.sh
 
+# Release build: every level and revision to GDS, the project's checks, and a whole sign-off
+# run of each, one at a time (RELEASE=1 adds the release bars)
+.PHONY: signoff
+signoff:
+	bash scripts/signoff_all.sh
+
 # Draw a layout picture of the latest stage with the open OpenROAD
 # (IMAGE_NO_POWER=1 leaves the power and ground wiring out)
 IMAGE_STAGE ?= placed

@@ -15,64 +15,7 @@ REVISIONS="base final"
 LOG_ROOT=build/ci
 mkdir -p "$LOG_ROOT"
 
-passed=0
-failed=0
-failed_steps=()
-
-# Count a finished step from its exit code
-account() {
-    local name="$1" rc="$2" seconds="$3"
-    if [ "$rc" = 0 ]; then
-        passed=$((passed + 1))
-        echo "ci: $name passed ($seconds s)"
-    else
-        failed=$((failed + 1))
-        failed_steps+=("$name")
-        echo "ci: $name FAILED ($seconds s), last lines of $LOG_ROOT/$name.log:"
-        tail -15 "$LOG_ROOT/$name.log" | sed 's/^/    /'
-    fi
-}
-
-# Run one named step in the foreground
-step() {
-    local name="$1"
-    shift
-    local start=$SECONDS
-    echo "ci: $name"
-    "$@" > "$LOG_ROOT/$name.log" 2>&1
-    account "$name" $? $((SECONDS - start))
-}
-
-# Run one named step and keep its exit code and time for collect
-record() {
-    local name="$1"
-    shift
-    local start=$SECONDS
-    echo "ci: $name started"
-    "$@" > "$LOG_ROOT/$name.log" 2>&1
-    echo "$? $((SECONDS - start))" > "$LOG_ROOT/$name.rc"
-}
-
-# Start a step in the background; collect it after wait
-background() {
-    record "$@" &
-}
-
-collect() {
-    local name="$1"
-    if [ -f "$LOG_ROOT/$name.rc" ]; then
-        account "$name" $(cat "$LOG_ROOT/$name.rc")
-    else
-        account "$name" 1 0
-    fi
-}
-
-# Fail a step that cannot run because an earlier one failed
-blocked() {
-    failed=$((failed + 1))
-    failed_steps+=("$1")
-    echo "ci: $1 FAILED, not run: $2"
-}
+source scripts/steps.sh
 
 # A sign-off run passes on SIGNOFF PASS, OPEN or PARTIAL only
 signoff_partial() {
@@ -152,15 +95,7 @@ for level in $LEVELS; do
             blocked "checks-$name" "no routed database"
             continue
         fi
-        step "stage-report-$name" python3 scripts/check_stage_report.py "build/$name/reports/6_final.rpt" "$name" signoff/pending
-        step "floorplan-check-$name" make check LEVEL=$level REV=$rev
-        if [ "$rev" = final ] && [ "$level" != siwa_pvf ]; then
-            step "routed-utilization-$name" make check_routed LEVEL=$level REV=$rev
-        fi
-        step "constraints-$name" make constraints LEVEL=$level REV=$rev
-        step "fourstate-$name" make fourstate LEVEL=$level REV=$rev
-        step "scanshift-$name" make scanshift LEVEL=$level REV=$rev
-        step "equivalence-$name" make equivalence LEVEL=$level REV=$rev
+        level_checks $level $rev
         step "early-$name" signoff_partial "$LOG_ROOT/signoff/$name.early" \
             "signoff/$level.toml" -D "revision=$rev" --early "build/$name/6_final.def"
     done
@@ -194,6 +129,4 @@ for level in $LEVELS; do
     collect "coverage-$level"
 done
 
-echo "ci: failed steps: ${failed_steps[*]:-none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary ci

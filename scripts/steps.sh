@@ -1,0 +1,84 @@
+# Step helpers of the CI and release scripts: a step's output goes to LOG_ROOT/NAME.log,
+# and the counts and failed steps add up for the summary
+
+passed=0
+failed=0
+failed_steps=()
+
+# Count a finished step from its exit code
+account() {
+    local name="$1" rc="$2" seconds="$3"
+    if [ "$rc" = 0 ]; then
+        passed=$((passed + 1))
+        echo "ci: $name passed ($seconds s)"
+    else
+        failed=$((failed + 1))
+        failed_steps+=("$name")
+        echo "ci: $name FAILED ($seconds s), last lines of $LOG_ROOT/$name.log:"
+        tail -15 "$LOG_ROOT/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# Run one named step in the foreground
+step() {
+    local name="$1"
+    shift
+    local start=$SECONDS
+    echo "ci: $name"
+    "$@" > "$LOG_ROOT/$name.log" 2>&1
+    account "$name" $? $((SECONDS - start))
+}
+
+# Run one named step and keep its exit code and time for collect
+record() {
+    local name="$1"
+    shift
+    local start=$SECONDS
+    echo "ci: $name started"
+    "$@" > "$LOG_ROOT/$name.log" 2>&1
+    echo "$? $((SECONDS - start))" > "$LOG_ROOT/$name.rc"
+}
+
+# Start a step in the background; collect it after wait
+background() {
+    record "$@" &
+}
+
+collect() {
+    local name="$1"
+    if [ -f "$LOG_ROOT/$name.rc" ]; then
+        account "$name" $(cat "$LOG_ROOT/$name.rc")
+    else
+        account "$name" 1 0
+    fi
+}
+
+# Fail a step that cannot run because an earlier one failed
+blocked() {
+    failed=$((failed + 1))
+    failed_steps+=("$1")
+    echo "ci: $1 FAILED, not run: $2"
+}
+
+# Hold one routed level to the flow's bars, its floorplan, constraints and the project's own
+# checks
+level_checks() {
+    local level="$1" rev="$2"
+    local name="$level-$rev"
+    step "stage-report-$name" python3 scripts/check_stage_report.py "build/$name/reports/6_final.rpt" "$name" signoff/pending
+    step "floorplan-check-$name" make check LEVEL=$level REV=$rev
+    if [ "$rev" = final ] && [ "$level" != siwa_pvf ]; then
+        step "routed-utilization-$name" make check_routed LEVEL=$level REV=$rev
+    fi
+    step "constraints-$name" make constraints LEVEL=$level REV=$rev
+    step "fourstate-$name" make fourstate LEVEL=$level REV=$rev
+    step "scanshift-$name" make scanshift LEVEL=$level REV=$rev
+    step "equivalence-$name" make equivalence LEVEL=$level REV=$rev
+}
+
+# Print the summary and fail when a step failed
+summary() {
+    echo "$1: failed steps: ${failed_steps[*]:-none}"
+    echo "$passed passed, $failed failed"
+    [ "$failed" -eq 0 ]
+}
