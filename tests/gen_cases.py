@@ -192,8 +192,8 @@ def check_rate(result):
         slot_start = earliest
 
 
-def first_sort_steps(keys, k):
-    """Entries of the first sort after each step: K steps of odd-even transposition, even pairs
+def sort_steps(keys, k):
+    """Entries of either sort after each step: K steps of odd-even transposition, even pairs
     first, where a key moves up only on a strict win."""
     keys = list(keys) + [-1] * (k - len(keys))
     entries = list(range(k))
@@ -524,7 +524,85 @@ def build_reassign(k):
         spread.append(tracks)
     stim.event(tag + 5, slot(4), spread)
 
+    def plateau(streams, bin_, pt):
+        for step in range(7):
+            for tracks in streams:
+                tracks.append(track_at(bin_ + step, pt))
+
+    def narrow(streams, bin_, pt, count):
+        for number in range(count):
+            streams[number % model.STREAMS].append(track_at(bin_, pt))
+
+    # sixth event, so its sums go to the second copy. Narrow peaks take indices 0 to 11 and 15 to
+    # 28, but the plateaus 12, 13, 14 and 29 rank first. Candidate 12 holds the equal twins 13 and
+    # 14 at entries 13 and 14 of the second sort for its first odd step only.
+    climbing = [[] for _ in range(model.STREAMS)]
+    for c in range(k):
+        center = 20 + 30 * c
+        if c in (12, 13, 14, 29):
+            plateau(climbing, center, {12: 1109, 13: 1012, 14: 1012, 29: 933}[c])
+        elif c < 12:
+            narrow(climbing, center, 1500 - 40 * c, 8)
+        elif c < 29:
+            narrow(climbing, center, 1005 - 5 * (c - 15), 4)
+        else:
+            narrow(climbing, center, 880 - 40 * (c - 30), 4)
+    for tracks in climbing:
+        rng.shuffle(tracks)
+    stim.event(tag + 6, slot(5), climbing)
+
+    # seventh event, in the first copy. The plateau of candidate 16 passes its first two bins to
+    # the tall peak five bins below it, among them one displaced track of stream 1. The pt of the
+    # plateau's last track puts the remaining prompt sum 1 to 4 below a multiple of 1,024, so that
+    # a change of a few units shows in the vertex word's prompt field.
+    losing = [[] for _ in range(model.STREAMS)]
+    for c in range(15):
+        narrow(losing, 20 + 40 * c, 1200 - 25 * c, 8)
+    narrow(losing, 700, 1433, 16)
+    for step in range(7):
+        for stream, tracks in enumerate(losing):
+            if step == 6 and stream == 3:
+                continue
+            tracks.append(track_at(705 + step, 1012, disp=int(step == 0 and stream == 1)))
+    rest = 16 * model.track_weight(1012) + 3 * model.track_weight(1012)
+    tail = next(pt for pt in range(64, 1012) if (rest + model.track_weight(pt)) % 1024 >= 1020)
+    losing[3].append(track_at(711, tail))
+    for tracks in losing:
+        rng.shuffle(tracks)
+    stim.event(tag + 7, slot(6), losing)
+
+    def check_climbing(d):
+        keys = d["second_keys"]
+        require(len(d["candidates"]) == k == 32 and keys[13] == keys[14] < keys[12],
+                "twins 13 and 14 are not equal below candidate 12")
+        steps = sort_steps(keys, k)
+        meetings = [n for n in range(1, k, 2) if set(steps[n][13:15]) == {13, 14}]
+        require(len(meetings) % 2 == 1,
+                "twins 13 and 14 meet at entries 13 and 14 an even number of times")
+        require({12, 13, 14, 29} <= set(d["second_order"][:8]), "a plateau is not sent")
+        sums = d["final_sums"]
+        require(any(sums[name][29] != sums[name][31] for name in sums),
+                "candidates 29 and 31 have equal sums")
+
+    def check_losing(d, revision):
+        rank = {c: position for position, c in enumerate(d["first_order"])}
+        moved = [(stream, e) for stream, entries in enumerate(d["lists"]) for e in entries
+                 if e["a"] == 16 and rank[e["o"]] < rank[16]]
+        require(len(d["candidates"]) == 17 and d["candidates"][16] == 705 and moved
+                and all(e["w"] > 0 for _, e in moved),
+                "no weight moves from the plateau of candidate 16")
+        require(16 in d["second_order"][:8], "candidate 16 is not sent")
+        require(any(stream == 1 and not e["prompt"] for stream, e in moved),
+                "no displaced track of stream 1 moves from candidate 16")
+        if revision == "final":
+            require(d["final_sums"]["p"][16] % 1024 >= 1020,
+                    "the prompt sum of candidate 16 is not 1 to 4 below a multiple of 1,024")
+
     def check(results):
+        for revision, result in results.items():
+            require(len(result.details) == 7, "expected seven events")
+            check_climbing(result.details[5])
+            check_losing(result.details[6], revision)
         for result in results.values():
             d = result.details[2]
             candidates = d["candidates"]
@@ -569,7 +647,9 @@ def build_reassign(k):
     about = ("Long runs of ambiguous entries on one candidate, some moved and some kept, tracks "
              "equidistant between two candidates, tracks inside three windows, and a crowded event "
              "whose candidates 20 to 23 rank first, with entries moving from candidate 20 to 21, "
-             "and a spread event whose candidates 14, 17, 20, 26 and 29 rank first.")
+             "a spread event whose candidates 14, 17, 20, 26 and 29 rank first, an event whose "
+             "plateaus 12 to 14 and 29 rank first, with equal twins 13 and 14, and one whose "
+             "plateau 16 passes tracks, one of them displaced, to a taller peak.")
     return stim, check, about
 
 
@@ -643,7 +723,7 @@ def build_ties(k):
         keys, order = d["first_keys"], d["first_order"]
         a, b, x, y = (d["candidates"].index(bin_) for bin_ in (462, 470, 542, 550))
         require(keys[a] == keys[b] and order[3:5] == [a, b], "twins 462 and 470 do not rank third and fourth")
-        steps = first_sort_steps(keys, k)
+        steps = sort_steps(keys, k)
         meetings = [n for n in range(1, k, 2) if steps[n][3:5] == [a, b]]
         require(len(meetings) % 2 == 1, "twins 462 and 470 meet at entries 3 and 4 an even number of times")
         require(keys[x] == keys[y] and keys[x] & 16, "twins 542 and 550 have unequal keys or bit 4 clear")
