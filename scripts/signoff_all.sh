@@ -12,6 +12,7 @@ REVISIONS="base final"
 LOG_ROOT=build/signoff-all
 RELEASE="${RELEASE:-}"
 mkdir -p "$LOG_ROOT"
+STEP_PREFIX=signoff
 source scripts/steps.sh
 
 # Run one whole sign-off run, which passes on SIGNOFF PASS only

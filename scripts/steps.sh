@@ -1,6 +1,7 @@
 # Step helpers of the CI and release scripts: a step's output goes to LOG_ROOT/NAME.log,
-# and the counts and failed steps add up for the summary
+# and the counts and failed steps add up for the summary. Messages begin with STEP_PREFIX.
 
+STEP_PREFIX="${STEP_PREFIX:-ci}"
 passed=0
 failed=0
 failed_steps=()
@@ -10,11 +11,11 @@ account() {
     local name="$1" rc="$2" seconds="$3"
     if [ "$rc" = 0 ]; then
         passed=$((passed + 1))
-        echo "ci: $name passed ($seconds s)"
+        echo "$STEP_PREFIX: $name passed ($seconds s)"
     else
         failed=$((failed + 1))
         failed_steps+=("$name")
-        echo "ci: $name FAILED ($seconds s), last lines of $LOG_ROOT/$name.log:"
+        echo "$STEP_PREFIX: $name FAILED ($seconds s), last lines of $LOG_ROOT/$name.log:"
         tail -15 "$LOG_ROOT/$name.log" | sed 's/^/    /'
     fi
 }
@@ -24,7 +25,7 @@ step() {
     local name="$1"
     shift
     local start=$SECONDS
-    echo "ci: $name"
+    echo "$STEP_PREFIX: $name"
     "$@" > "$LOG_ROOT/$name.log" 2>&1
     account "$name" $? $((SECONDS - start))
 }
@@ -34,7 +35,7 @@ record() {
     local name="$1"
     shift
     local start=$SECONDS
-    echo "ci: $name started"
+    echo "$STEP_PREFIX: $name started"
     "$@" > "$LOG_ROOT/$name.log" 2>&1
     echo "$? $((SECONDS - start))" > "$LOG_ROOT/$name.rc"
 }
@@ -57,7 +58,7 @@ collect() {
 blocked() {
     failed=$((failed + 1))
     failed_steps+=("$1")
-    echo "ci: $1 FAILED, not run: $2"
+    echo "$STEP_PREFIX: $1 FAILED, not run: $2"
 }
 
 # Hold one routed level to the flow's bars, its floorplan, constraints and the project's own
