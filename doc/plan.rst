@@ -770,7 +770,7 @@ Final drop
 ----------
 
 Run 23 laid out both revisions of every level on the partition outlines sized
-at commit ``3dc82f0`` (``flow/outlines.mk``). The table below is generated from
+at commit ``e3b5e2b`` (``flow/outlines.mk``), with the flow of commit ``3c09f54``. The table below is generated from
 the flow's reports of that run by ``scripts/growth_table.py``. Synthesized
 cells are the standard cells of the synthesized netlist, without the SRAM
 macros and, at the top, without the five partitions. Placed cells are the
@@ -787,11 +787,10 @@ The statement of work allows the final revision 8% of growth. The final
 revision adds 17.0% to the accumulator's synthesized cells and 26.8% to the
 ranker's, so both partitions exceed that figure. Both revisions still fit,
 because the outlines hold the final revision's content (`Partition
-outlines`_). After routing the growth is
-smaller (13.7% and 24.0%), because the taps and the clock tree do not grow
-with the logic. The top's own logic does not change. Its routed count moves
-with the hold buffers of the routing stages (1,625 in the base and 988 in the
-final revision), not with the prompt sum.
+outlines`_). After routing the accumulator grows by 13.7%, less than its
+logic, because its taps and clock tree do not grow, and the ranker by 25.4%. The top's own logic does not change. Its routed count moves
+with the hold buffers of the routing stages (2,347 in the base and 2,529 in
+the final revision, with the hold margin of 17 ps), not with the prompt sum.
 
 Growth of the ranker by unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -870,10 +869,10 @@ cells and taps, without the 56 SRAM macros).
 .. include:: growth_table.rst
    :start-after: .. size per level
 
-The final revision places 300,135 cells and the base revision 251,738. In
+The final revision places 299,848 cells and the base revision 251,838. In
 the final revision the accumulator comes to about three quarters of its
 estimate, because its
-histogram and track buffers are in SRAMs. The ranker places 125,115 cells in
+histogram and track buffers are in SRAMs. The ranker places 124,856 cells in
 the final revision, about 1.8 times its estimate, and most of the difference
 is in the per-candidate sums of the reassignment. The top comes to about a
 fifth of its estimate, because it holds only the pin registers, the fan-out,
