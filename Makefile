@@ -145,8 +145,9 @@ $(BUILD)/route.sha: FORCE $(BUILD)/5_1_grt.odb
 $(BUILD)/final.sha: FORCE $(BUILD)/5_2_route.odb
 	$(call content_stamp,$(BUILD)/5_2_route.odb flow/finish.tcl $(POST_ROUTE_SCRIPT) $(BACKEND_FILES),$(FILL_CELLS) $(ROUTING_LAYER_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN))
 
+GDS_STAMP_FILES = $(BUILD)/6_final.def flow/merge_gds.py $(LAYER_TECH_FILE) $(CELL_GDS_FILES) $(PARTITION_GDS_FILES)
 $(BUILD)/gds.sha: FORCE $(BUILD)/6_final.odb
-	$(call content_stamp,$(BUILD)/6_final.def flow/merge_gds.py $(LAYER_TECH_FILE) $(CELL_GDS_FILES) $(PARTITION_GDS_FILES),$(BLACKBOX_MACROS))
+	$(call content_stamp,$(GDS_STAMP_FILES),$(BLACKBOX_MACROS))
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.sha
 	$(call STAGE_TIME,cts) $(LAYOUT) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/cts.log

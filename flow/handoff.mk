@@ -24,16 +24,16 @@ handoff:
 	for rev in $(REVISIONS); do for level in $(HANDOFF_LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level REV=$$rev $(HANDOFF_ABSTRACT_DIR) handoff_level || exit 1; done; done
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" $(HANDOFF_NOTES)
 
-# Collect one level. The layout is never rebuilt here: a missing or stale file stops the
-# loop, and make gds builds it.
+# Collect one level. The layout is never rebuilt here: a missing file, or a GDS whose
+# recorded inputs differ in content from the present ones, stops the loop, and make gds
+# builds it.
 handoff_level:
 	@echo "handoff: $(LEVEL) $(REV) from $(BUILD)"
 	@for file in $(foreach suffix,gds v spef def,$(BUILD)/6_final.$(suffix)); do \
 		if [ ! -s $$file ]; then echo "handoff: FAIL: $$file is missing, run make gds LEVEL=$(LEVEL) REV=$(REV)" >&2; exit 1; fi; \
 	done
-	@for file in $(BUILD)/6_final.def $(PARTITION_GDS_FILES); do \
-		if [ $$file -nt $(BUILD)/6_final.gds ]; then echo "handoff: FAIL: $(BUILD)/6_final.gds is older than $$file, run make gds LEVEL=$(LEVEL) REV=$(REV)" >&2; exit 1; fi; \
-	done
+	@{ sha256sum $(GDS_STAMP_FILES); printf '%s\n' '$(BLACKBOX_MACROS)'; } | cmp -s - $(BUILD)/gds.sha || \
+		{ echo "handoff: FAIL: $(BUILD)/6_final.gds was not made from the present DEF and inputs, run make gds LEVEL=$(LEVEL) REV=$(REV)" >&2; exit 1; }
 	@corners=$$(awk '$$1 == "DensityRate" { print $$2; exit }' $(RCX_RULES)); \
 	if [ "$$corners" != 1 ]; then echo "handoff: FAIL: $(RCX_RULES) holds '$$corners' extraction corners, the flow extracts one" >&2; exit 1; fi
 
