@@ -56,3 +56,32 @@ is at the slow corner; at the fast
 corner it reads -0.3 ps (base) and -0.5 ps (final) at the bx0, rst_n and trk3
 pin registers. The top's utilization counts the rows of the strip and the north
 rows only.
+
+Sign-off runs
+-------------
+
+Each row is one ``signoff run`` of a level and revision: whole, or with
+``--only`` where the row says so. The layout column names the run of the
+table above whose layout was judged. Outlines before run 23 are the first
+ones (accumulator core 148.554 um wide, ranker 130.626 um); from run 23 on
+they are the sized ones.
+
+.. csv-table::
+   :header: "No.", "Level", "Rev.", "Layout", "Scope", "Minutes", "Verdict", "Cause of a failure"
+
+   "8", "sector_acc", "base", "4", "whole", "36", "FAIL", "static drop 2.25%"
+   "9", "siwa_pvf", "base", "4", "whole", "n/a", "FAIL", "static drop 5.24% / 3.58%"
+   "13", "vertex_ranker", "base", "4", "whole", "95", "FAIL", "timing audits stopped at one hour"
+   "14", "vertex_ranker", "base", "4", "four timing audits", "n/a", "not finished", "stopped at the session's end"
+   "15", "sector_acc", "base", "11", "whole", "20", "PASS", ""
+   "16", "siwa_pvf", "base", "16", "whole", "76", "FAIL", "20 M4.S.2 markers in the accumulators"
+   "17", "vertex_ranker", "base", "4", "whole", "130", "PASS", ""
+   "19", "sector_acc", "base", "18", "whole", "24", "PASS", ""
+   "20", "siwa_pvf", "base", "18", "whole", "60", "PASS", ""
+   "21", "sector_acc", "final", "18", "whole", "22", "PASS", ""
+   "22", "vertex_ranker", "final", "4", "17 layout checks", "48", "PARTIAL", ""
+   "24", "sector_acc", "final", "23 (first)", "whole", "23", "FAIL", "static drop 0.56% on a rail without vias"
+   "25", "vertex_ranker", "final", "23 (first)", "whole, stopped", "25", "FAIL", "static drop 0.52% / 0.60% at the east edge"
+   "27", "sector_acc", "final", "23", "whole", "24", "PASS", ""
+   "28", "vertex_ranker", "final", "23", "whole", "73", "PASS", ""
+   "31", "siwa_pvf", "final", "23", "whole", "42", "FAIL", "189 M4.W.3 markers on nested memory pins (tool row)"
