@@ -72,12 +72,14 @@ revisions. Flow checks are named by what they run, and the run records in
        accumulator holds the final revision at 64.7% before layout growth
        and 68 to 75% after it, against 62%.
      - serious
-     - The cores are sized from the final revision's synthesized area with
-       25% for scan, clock tree and repair: 148.554 x 120.15 um and
-       130.626 x 254.07 um, in a die of 449.334 x 285.39 um.
-     - Placement and routing of the final revision on the frozen outlines,
-       with the floorplan check script. The final revision placed at 59.9% and
-       56.2% (run 3).
+     - The cores were first sized from the final revision's synthesized area
+       with 25% for scan, clock tree and repair, and are now sized from the
+       final revision's routed content: 151.416 x 120.15 um and
+       129.546 x 254.07 um, in a die of 453.978 x 285.39 um.
+     - Placement and routing of the final revision on the outlines, with the
+       floorplan check and the routed utilization check
+       (``make check_routed``, 0.5 points either side of the target). The final
+       revision routed at 62.04% and 59.99% (run 23).
    * - 6
      - ``bx0`` at cycle 1,000 falls between stream 0's header of an event
        (995) and stream 3's (1,010), so the event runs with two sets of
