@@ -85,3 +85,4 @@ they are the sized ones.
    "27", "sector_acc", "final", "23", "whole", "24", "PASS", ""
    "28", "vertex_ranker", "final", "23", "whole", "73", "PASS", ""
    "31", "siwa_pvf", "final", "23", "whole", "42", "FAIL", "189 M4.W.3 markers on nested memory pins (tool row)"
+   "33", "vertex_ranker", "base", "23", "whole", "60", "PASS", ""

@@ -57,18 +57,18 @@ siwa_pvf-final,timed_endpoints,8932
 siwa_pvf-final,wire_length_um,153786
 vertex_ranker-base,bench_cycles_per_event,576
 vertex_ranker-base,bench_latency_cycles,698
-vertex_ranker-base,cell_area_um2,15613.4
-vertex_ranker-base,core_area_um2,33188.1
-vertex_ranker-base,die_area_um2,34023.8
+vertex_ranker-base,cell_area_um2,15781.2
+vertex_ranker-base,core_area_um2,32913.8
+vertex_ranker-base,die_area_um2,33747
 vertex_ranker-base,excepted_endpoints,0
 vertex_ranker-base,exceptions,2
-vertex_ranker-base,hold_slack_ns,0.005225
+vertex_ranker-base,hold_slack_ns,0.007842
 vertex_ranker-base,period_ns,0.7797
-vertex_ranker-base,power_mw,38.5131
-vertex_ranker-base,setup_slack_ns,0.025101
+vertex_ranker-base,power_mw,39.0263
+vertex_ranker-base,setup_slack_ns,0.02575
 vertex_ranker-base,synth_cells,86362
 vertex_ranker-base,timed_endpoints,72520
-vertex_ranker-base,wire_length_um,675865
+vertex_ranker-base,wire_length_um,681551
 vertex_ranker-final,bench_cycles_per_event,576
 vertex_ranker-final,bench_latency_cycles,698
 vertex_ranker-final,cell_area_um2,19622.7
