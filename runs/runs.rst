@@ -86,3 +86,8 @@ they are the sized ones.
    "28", "vertex_ranker", "final", "23", "whole", "73", "PASS", ""
    "31", "siwa_pvf", "final", "23", "whole", "42", "FAIL", "189 M4.W.3 markers on nested memory pins (tool row)"
    "33", "vertex_ranker", "base", "23", "whole", "60", "PASS", ""
+   "34", "sector_acc", "base", "23", "whole", "16", "PASS", ""
+   "35", "sector_acc", "final", "23", "drc, seeds 31 and 32", "12 each", "PARTIAL", ""
+   "35", "sector_acc", "base", "23", "drc, seeds 31 and 32", "11 each", "PARTIAL", ""
+   "35", "vertex_ranker", "final", "23", "drc, seed 31", "17", "PARTIAL", ""
+   "35", "vertex_ranker", "base", "23", "drc, seed 31", "16", "PARTIAL", ""

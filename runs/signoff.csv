@@ -1,18 +1,18 @@
 name,figure,value
 sector_acc-base,bench_cycles_per_event,576
 sector_acc-base,bench_latency_cycles,698
-sector_acc-base,cell_area_um2,6365.04
-sector_acc-base,core_area_um2,17848.8
-sector_acc-base,die_area_um2,18433.8
+sector_acc-base,cell_area_um2,6416.63
+sector_acc-base,core_area_um2,18192.6
+sector_acc-base,die_area_um2,18783.9
 sector_acc-base,excepted_endpoints,0
 sector_acc-base,exceptions,2
-sector_acc-base,hold_slack_ns,0.006477
+sector_acc-base,hold_slack_ns,0.008331
 sector_acc-base,period_ns,0.7797
-sector_acc-base,power_mw,136.968
-sector_acc-base,setup_slack_ns,0.031236
+sector_acc-base,power_mw,137.148
+sector_acc-base,setup_slack_ns,0.024442
 sector_acc-base,synth_cells,31629
 sector_acc-base,timed_endpoints,36480
-sector_acc-base,wire_length_um,237371
+sector_acc-base,wire_length_um,238099
 sector_acc-final,bench_cycles_per_event,576
 sector_acc-final,bench_latency_cycles,698
 sector_acc-final,cell_area_um2,7366.92
