@@ -5,7 +5,7 @@ The sign-off command's ``drc`` check draws a fifth of a layout's windows of
 10 um. To widen that on the layouts of run 23, the check was run alone with
 other seeds, each in a folder of its own, beside the whole runs::
 
-    signoff run signoff/LEVEL.toml -D revision=REV --only drc --seed N --out /var/cache/drc/LEVEL-REV-seedN -j 3
+    signoff run signoff/LEVEL.toml -D revision=REV --only drc --seed N --out /var/cache/drc/LEVEL-REV-seedN -j 2   (-j 3 for the ranker)
 
 .. csv-table::
    :header: "Layout", "Draws", "Verdict", "Windows covered together"
