@@ -214,8 +214,8 @@ functional mode, and its 100 ps only keep the path from the last flop of each
 chain in the south strip to the north pin inside the period. In shift mode the
 tester drives and strobes every pin at half the 5 ns shift period. The
 specification allows a port register at most 39 ps from the mean clock
-arrival, and run 20 measured at most 12.8 ps over the top's 425 port registers
-at SS (base revision).
+arrival, and run 31 measured at most 17.2 ps over the top's 426 port registers
+at SS (final revision).
 
 The partitions' budgets share the period of each crossing out as 30% to the
 driving partition (234 ps), 20% to the top's wire (156 ps) and 50% to the
@@ -304,7 +304,7 @@ abstracts are written by
 - The top's own sign-off times the partitions by these views, so its slack
   leaves out the paths inside them. Flat timing (``make flat_timing``), with
   every level's netlist and parasitics, covers those paths in functional mode
-  (run 18: setup +19.3 / +19.1 ps, hold +5.3 / +6.4 ps, base / final).
+  (run 23: setup +22.9 / +15.3 ps, hold +7.8 / +8.0 ps, base / final).
 - The top's drop check loads each partition with the power of its own sign-off
   run, fed at the middles of its M6 supply pins, so the top's drop is an
   estimate.
@@ -324,12 +324,12 @@ memories' clock pins. The following figures therefore rest on that view and are
 estimates:
 
 - Every setup and hold figure of ``sector_acc`` that involves a memory path,
-  at both corners (runs 19 and 21), and the flat timing of run 18.
+  at both corners (runs 27 and 34), and the flat timing of run 23.
 - The accumulator's timing views at all three corners, which are written from
   timing with the memories at that view.
 - The memories' power (their Liberty power plus the specification's 3 mW per
-  macro), and with it the accumulator's power (137.0 mW in run 19, 138.4 mW in
-  run 21) and every drop figure of ``sector_acc`` and of the top.
+  macro), and with it the accumulator's power (137.1 mW in run 34, 138.4 mW in
+  run 27) and every drop figure of ``sector_acc`` and of the top.
 
 The ranker has no memories, so its own figures do not rest on that view.
 
@@ -372,25 +372,23 @@ own feed points.
 
 The specification allows a static drop of 3% per rail, shared as 0.5% inside
 each partition and 2.5% at the top, because the drops of the levels add. The
-last recorded figures are those of runs 17 and 19 to 22, on the layouts before
-the resize of commit e3b5e2b (accumulator core 148.554 x 120.15 um, ranker core
-130.626 x 254.07 um, top die 449.334 x 285.39 um).
+figures are those of the whole sign-off runs of the layouts of run 23.
 
 =================  =====  ====  ===================  ==========  ===========
 Level              Rev.   Run   Drop, VDD / VSS      Limit       Power
 =================  =====  ====  ===================  ==========  ===========
-``sector_acc``     base   19    0.429% / 0.433%      0.5%        137.0 mW
-``sector_acc``     final  21    0.429% / 0.433%      0.5%        138.4 mW
-``vertex_ranker``  base   17    0.33% / 0.34%        0.5%        38.5 mW
-``vertex_ranker``  final  22    0.36% / 0.36%        0.5%        47.0 mW
-``siwa_pvf``       base   20    1.38% / 1.64%        2.5%        592.0 mW
-``siwa_pvf``       final  none
+``sector_acc``     base   34    0.429% / 0.433%      0.5%        137.1 mW
+``sector_acc``     final  27    0.429% / 0.433%      0.5%        138.4 mW
+``vertex_ranker``  base   33    0.292% / 0.321%      0.5%        39.0 mW
+``vertex_ranker``  final  28    0.359% / 0.337%      0.5%        47.2 mW
+``siwa_pvf``       base   36    1.42% / 1.61%        2.5%        593.5 mW
+``siwa_pvf``       final  31    1.43% / 1.63%        2.5%        606.9 mW
 =================  =====  ====  ===================  ==========  ===========
 
 The top's power is the whole block's, with each accumulator at its run's power
-and the ranker at its own. Run 22 was a partial sign-off run of 17 checks.
-The drop figures of the layouts of run 23, on the present outlines, come from
-the sign-off runs of those layouts.
+and the ranker at its own. The sign-off check takes a partition's power from
+its own whole run; a top run without those runs loads the partitions with
+nothing and says nothing of it (run 26).
 
 Keep-outs and layers
 --------------------
@@ -466,30 +464,32 @@ pass through pipelines as deep as the track path. The partitions have no
 Sign-off coverage
 -----------------
 
-The base revision passed a whole sign-off run at every level (runs 17, 19 and
-20), and ``sector_acc`` final passed one (run 21). The ranker's final layout
-passed a partial run of 17 checks (run 22), and the top's final revision has
-had no sign-off run. All of these ran on the layouts before the resize of
-commit e3b5e2b. Sign-off runs of the layouts of run 23 are in progress, and
-their records in ``runs/`` give their figures.
+On the layouts of run 23, ``sector_acc`` and ``vertex_ranker`` pass their
+whole sign-off runs in both revisions (runs 27, 28, 33 and 34). The top's final
+revision (run 31) passes every check but ``drc``, which fails on 189 M4.W.3
+markers on the M4 supply pins of the memories nested in ``u_acc2``: at the top
+the sign-off command draws those memories without their pins, and the
+project's ``scripts/check_marker_pins.py`` finds every marker on one (row
+``siwa_pvf:drc:rule/M4.W.3`` in ``signoff/pending``).
+The top's base revision (run 36) finds the same markers and also fails
+``electrical`` on one repair buffer's input slew (0.3296 ns against 0.32 ns at
+SS), so neither of the top's revisions is signed off.
 
-DRC is judged on a draw of windows, not on the whole die. The records
-give these draws.
+DRC is judged on a draw of windows of 10 um, not on the whole die. Run 35 added
+draws with other seeds.
 
-=================  =====  ====  ================  =======================================
-Level              Rev.   Run   Windows drawn     Other draws of the same layout
-=================  =====  ====  ================  =======================================
-``sector_acc``     base   19    42 of 208         three draws of 42 (seeds 21 to 23),
-                                                  so at most 168 of 208 in all
-``sector_acc``     final  21    42 of 208         none recorded
-``vertex_ranker``  base   17    73 of 364         one draw of 73 (run 16, seed 11)
-``vertex_ranker``  final  22    73 of 364         none recorded
-``siwa_pvf``       base   20    261 of 1,305      none recorded
-``siwa_pvf``       final  none
-=================  =====  ====  ================  =======================================
+=================  =====  ==============================  ====================
+Level              Rev.   Draws                           Windows covered
+=================  =====  ==============================  ====================
+``sector_acc``     base   runs 34 and 35 (seeds 31, 32)   91 of 208
+``sector_acc``     final  runs 27 and 35 (seeds 31, 32)   96 of 208
+``vertex_ranker``  base   runs 33 and 35 (seed 31)        124 of 364
+``vertex_ranker``  final  runs 28 and 35 (seed 31)        127 of 364
+``siwa_pvf``       base   run 36                          267 of 1,334
+``siwa_pvf``       final  run 31                          267 of 1,334
+=================  =====  ==============================  ====================
 
-The top's draw also covers the partitions' layouts inside its windows. Draws
-of the layouts of run 23 are in progress.
+The top's draw also covers the partitions' layouts inside its windows.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
@@ -502,14 +502,13 @@ What was not checked
   supplies included, and extracts no device. The SRAM macros are black boxes,
   and at the top each partition is traced to its pins (run 9).
 - Antennas. The sign-off antenna check was not applicable at every level in
-  runs 17 and 19 to 21, and the abstracts carry no antenna values.
+  runs 27, 28, 31, 33 and 34, and the abstracts carry no antenna values.
 - Scan shift mode in flat timing. Flat timing reads the functional
   constraints only (run 4, ``scripts/flat_timing.tcl``).
-- The final revision's whole sign-off of the ranker and of the top. Run 22
-  did not run lock, bench, coverage, mutants, rtl, the four timing audits
-  (clocks, sdc, constrained, exceptions), levels, goals, faults or record.
-- The cause of the lower drop at the top in run 20 against run 16, which was
-  not traced.
+- DRC of the memories' pins nested in the partitions at the top, which the
+  sign-off command leaves out there (run 31).
+- The drop of run 16 (1.90% / 2.24%), which the layouts of runs 16 and 20 do
+  not give again at equal partition loads (run 26).
 - The static drop with your own bump map and package.
 - Metal fill. The flow places filler cells and no metal fill
   (``flow/finish.tcl``).

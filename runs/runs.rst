@@ -91,3 +91,4 @@ they are the sized ones.
    "35", "sector_acc", "base", "23", "drc, seeds 31 and 32", "11 each", "PARTIAL", ""
    "35", "vertex_ranker", "final", "23", "drc, seed 31", "17", "PARTIAL", ""
    "35", "vertex_ranker", "base", "23", "drc, seed 31", "16", "PARTIAL", ""
+   "36", "siwa_pvf", "base", "23", "whole", "38", "FAIL", "one repair buffer's input slew 0.3296 ns (0.32); drc open by the tool row"
