@@ -55,3 +55,35 @@ foreach bank [instances_of fakeregfile_128x64] {
         [expr {[$box xMin] + round($pin_strip_east * $dbu)}] [$box yMax]
 }
 puts "power grid: M5 and M6 straps cut in front of [expr {[llength $keepouts] / 2}] bank pin columns"
+
+# Draw the lists' M4 supply pins in the partition's own metal as well. The lists' M5 straps
+# land on those pins with 0.312 x 0.096 um M4 vias, which merge with the pins where the
+# memory is drawn with its LEF pins. Where the memory stays an empty cell, as the top's
+# DRC draws the memories nested in this partition's GDS, each landing stands alone and
+# breaks M4.W.3 (a vertical edge of 96 nm on a shape narrower than 481 nm; run 31). A bar
+# the size of each pin, on the pin's own net, keeps the layout the same wherever the pins
+# are drawn and adds no metal outside them.
+set m4 [[ord::get_db_tech] findLayer M4]
+set bars 0
+foreach list_name [instances_of fakeram7_64x28] {
+    set inst [$block findInst $list_name]
+    set transform [$inst getTransform]
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        set swire [odb::dbSWire_create [$iterm getNet] ROUTED]
+        foreach mpin [$mterm getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                if {[$geometry getTechLayer] ne $m4} continue
+                set box [$geometry getBox]
+                $transform apply $box
+                odb::dbSBox_create $swire $m4 [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+                incr bars
+            }
+        }
+    }
+}
+if {$bars == 0} {
+    error "power grid: no M4 supply pin found on the lists"
+}
+puts "power grid: $bars M4 bars drawn over the lists' supply pins"
