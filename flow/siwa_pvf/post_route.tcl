@@ -302,3 +302,9 @@ foreach net [$block getNets] {
     incr buffered
 }
 puts "long hops: $buffered nets buffered next to their partition pins"
+
+# Repair slew and capacitance on the extracted wires with a fifth to spare. Sign-off's own
+# extraction gave a 262 um scan net in a channel 16% more capacitance than the flow's
+# (35.6 against 30.8 fF), and the input slew of its load 0.3296 ns against the limit of
+# 0.32 ns where the flow read under 0.28 (run 36).
+repair_design -slew_margin 20 -cap_margin 20
