@@ -571,6 +571,21 @@ def build_reassign(k):
         rng.shuffle(tracks)
     stim.event(tag + 7, slot(6), losing)
 
+    # eighth event, in the second copy. Narrow peaks take indices 0 to 23 and 25 to 30, and the
+    # plateaus 24 and 31 rank first. Candidate 24 starts the second sort at entry 24 above the
+    # lower key of 25, and the narrow peak 30, five bins below plateau 31, passes its tracks to it.
+    gaining = [[] for _ in range(model.STREAMS)]
+    for c in range(24):
+        narrow(gaining, 20 + 30 * c, 1300 - 10 * c, 8)
+    plateau(gaining, 740, 1400)
+    for c in range(25, 30):
+        narrow(gaining, 20 + 30 * c, 1300 - 20 * (c - 25), 4)
+    narrow(gaining, 945, 1200, 4)
+    plateau(gaining, 950, 1000)
+    for tracks in gaining:
+        rng.shuffle(tracks)
+    stim.event(tag + 8, slot(7), gaining)
+
     def check_climbing(d):
         keys = d["second_keys"]
         require(len(d["candidates"]) == k == 32 and keys[13] == keys[14] < keys[12],
@@ -598,11 +613,25 @@ def build_reassign(k):
             require(d["final_sums"]["p"][16] % 1024 >= 1020,
                     "the prompt sum of candidate 16 is not 1 to 4 below a multiple of 1,024")
 
+    def check_gaining(d):
+        keys = d["second_keys"]
+        rank = {c: position for position, c in enumerate(d["first_order"])}
+        require(len(d["candidates"]) == k == 32
+                and [d["candidates"][c] for c in (24, 30, 31)] == [740, 945, 950],
+                "the gaining event's candidates differ from the plan")
+        require(24 in d["second_order"][:8] and keys[24] > keys[25],
+                "candidate 24 is not sent, or its second key is not above that of 25")
+        moved = [e for entries in d["lists"] for e in entries
+                 if e["a"] == 30 and e["o"] == 31 and rank[31] < rank[30] and e["w"] > 0]
+        require(moved and 31 in d["second_order"][:8],
+                "no weight moves from candidate 30 to candidate 31, or 31 is not sent")
+
     def check(results):
         for revision, result in results.items():
-            require(len(result.details) == 7, "expected seven events")
+            require(len(result.details) == 8, "expected eight events")
             check_climbing(result.details[5])
             check_losing(result.details[6], revision)
+            check_gaining(result.details[7])
         for result in results.values():
             d = result.details[2]
             candidates = d["candidates"]
@@ -648,8 +677,9 @@ def build_reassign(k):
              "equidistant between two candidates, tracks inside three windows, and a crowded event "
              "whose candidates 20 to 23 rank first, with entries moving from candidate 20 to 21, "
              "a spread event whose candidates 14, 17, 20, 26 and 29 rank first, an event whose "
-             "plateaus 12 to 14 and 29 rank first, with equal twins 13 and 14, and one whose "
-             "plateau 16 passes tracks, one of them displaced, to a taller peak.")
+             "plateaus 12 to 14 and 29 rank first, with equal twins 13 and 14, one whose "
+             "plateau 16 passes tracks, one of them displaced, to a taller peak, and one whose "
+             "plateaus 24 and 31 rank first, with 31 taking the tracks of a narrow peak.")
     return stim, check, about
 
 
