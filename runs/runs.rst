@@ -46,6 +46,10 @@ one.
    "23", "vertex_ranker", "final", "3c09f54", "routed", "+5.4", "0", "+4.2", "0 (3)", "0", "132,855", "60.0", "16.8", "19,623"
    "23", "siwa_pvf", "base", "3c09f54", "routed", "+146.0", "0", "+17.8", "0 (1)", "0", "6,488", "85.8", "0.2", "858"
    "23", "siwa_pvf", "final", "3c09f54", "routed", "+114.1", "0", "+19.1", "0", "0", "6,756", "85.8", "0.3", "879"
+   "38", "sector_acc", "base", "0e0f297", "routed", "+17.0", "0", "+6.3", "0 (6)", "0", "41,510", "56.8", "6.6", "6,416"
+   "38", "sector_acc", "final", "0e0f297", "routed", "+22.6", "0", "+6.1", "0 (3)", "0", "47,441", "62.0", "6.7", "7,366"
+   "38", "siwa_pvf", "base", "0e0f297", "routed", "+87.1", "0", "+19.5", "0", "0", "6,506", "85.8", "1.3", "863"
+   "38", "siwa_pvf", "final", "0e0f297", "routed", "+147.0", "0", "+17.9", "0", "0", "6,560", "85.8", "0.8", "866"
 
 Routed rows give the worse of the two corners for hold (the fast one), and in
 brackets the global router's edges that go over the derated capacity while the
@@ -92,3 +96,5 @@ they are the sized ones.
    "35", "vertex_ranker", "final", "23", "drc, seed 31", "17", "PARTIAL", ""
    "35", "vertex_ranker", "base", "23", "drc, seed 31", "16", "PARTIAL", ""
    "36", "siwa_pvf", "base", "23", "whole", "38", "FAIL", "one repair buffer's input slew 0.3296 ns (0.32); drc open by the tool row"
+   "39", "sector_acc", "final", "38", "whole", "10", "PASS", ""
+   "40", "sector_acc", "base", "38", "whole", "10", "PASS", ""

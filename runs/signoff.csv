@@ -1,32 +1,32 @@
 name,figure,value
 sector_acc-base,bench_cycles_per_event,576
 sector_acc-base,bench_latency_cycles,698
-sector_acc-base,cell_area_um2,6416.63
+sector_acc-base,cell_area_um2,6416.42
 sector_acc-base,core_area_um2,18192.6
 sector_acc-base,die_area_um2,18783.9
 sector_acc-base,excepted_endpoints,0
 sector_acc-base,exceptions,2
-sector_acc-base,hold_slack_ns,0.008331
+sector_acc-base,hold_slack_ns,0.008312
 sector_acc-base,period_ns,0.7797
-sector_acc-base,power_mw,137.148
-sector_acc-base,setup_slack_ns,0.024442
+sector_acc-base,power_mw,137.151
+sector_acc-base,setup_slack_ns,0.024368
 sector_acc-base,synth_cells,31629
 sector_acc-base,timed_endpoints,36480
-sector_acc-base,wire_length_um,238099
+sector_acc-base,wire_length_um,238038
 sector_acc-final,bench_cycles_per_event,576
 sector_acc-final,bench_latency_cycles,698
-sector_acc-final,cell_area_um2,7366.92
+sector_acc-final,cell_area_um2,7366.43
 sector_acc-final,core_area_um2,18192.6
 sector_acc-final,die_area_um2,18783.9
 sector_acc-final,excepted_endpoints,0
 sector_acc-final,exceptions,2
-sector_acc-final,hold_slack_ns,0.008335
+sector_acc-final,hold_slack_ns,0.008337
 sector_acc-final,period_ns,0.7797
-sector_acc-final,power_mw,138.397
-sector_acc-final,setup_slack_ns,0.031766
+sector_acc-final,power_mw,138.396
+sector_acc-final,setup_slack_ns,0.031074
 sector_acc-final,synth_cells,37003
 sector_acc-final,timed_endpoints,41976
-sector_acc-final,wire_length_um,271388
+sector_acc-final,wire_length_um,271382
 siwa_pvf-base,bench_cycles_per_event,576
 siwa_pvf-base,bench_latency_cycles,698
 siwa_pvf-base,cell_area_um2,858.15
