@@ -303,8 +303,37 @@ foreach net [$block getNets] {
 }
 puts "long hops: $buffered nets buffered next to their partition pins"
 
-# Repair slew and capacitance on the extracted wires with a fifth to spare. Sign-off's own
-# extraction gave a 262 um scan net in a channel 16% more capacitance than the flow's
-# (35.6 against 30.8 fF), and the input slew of its load 0.3296 ns against the limit of
-# 0.32 ns where the flow read under 0.28 (run 36).
+# Repair slew and capacitance on the extracted wires with a fifth to spare
 repair_design -slew_margin 20 -cap_margin 20
+
+# Route every net that spans over 200 um on wide wires. Sign-off's extraction takes a long
+# straight run as one resistor with its load at the far end, so a scan net of 262 um down a
+# channel, where no buffer can stand, reached its load at 0.33 ns against the limit of
+# 0.32 ns, while the flow's segmented extraction read 0.21 ns (runs 36 and 41). At five
+# times the width, a run has a fifth of the resistance. M3 is widened too, since a net that
+# kept its thin M3 was routed there for 259 um and read 0.40 ns.
+create_ndr -name long_wire -width {M3 0.09 M4:M5 0.12 M6:M7 0.16} -spacing {M3 0.036 M4:M7 0.072}
+set widened {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set reach 0
+    foreach load $loads {
+        lassign [$load getAvgXY] found load_x load_y
+        set reach [expr {max($reach, abs($load_x - $driver_x) + abs($load_y - $driver_y))}]
+    }
+    if {$reach <= 200 * [$block getDbUnitsPerMicron]} continue
+    assign_ndr -ndr long_wire -net [$net getName]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    lappend widened [$net getName]
+}
+puts "long wires: [llength $widened] nets routed on wide wires"
