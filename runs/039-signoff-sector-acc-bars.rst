@@ -23,7 +23,7 @@ Hold slack                  +8.3 ps           +8.3 ps
 Power                       138.4 mW          137.2 mW
 Static drop, VDD / VSS      0.429 / 0.433%    0.429 / 0.433%
 Port registers from mean    5.2 ps            11.3 ps
-Mutants, all / control      30 / 20 of 30/20  30 / 20 of 30/20
+Mutants, all / control      30/30, 20/20      30/30, 20/20    
 Utilization                 62.03%            56.81%
 DRC windows drawn           42 of 208         42 of 208
 ==========================  ================  ================

@@ -50,6 +50,8 @@ one.
    "38", "sector_acc", "final", "0e0f297", "routed", "+22.6", "0", "+6.1", "0 (3)", "0", "47,441", "62.0", "6.7", "7,366"
    "38", "siwa_pvf", "base", "0e0f297", "routed", "+87.1", "0", "+19.5", "0", "0", "6,506", "85.8", "1.3", "863"
    "38", "siwa_pvf", "final", "0e0f297", "routed", "+147.0", "0", "+17.9", "0", "0", "6,560", "85.8", "0.8", "866"
+   "42", "siwa_pvf", "base", "c7194ce", "routed", "+86.9", "0", "+19.5", "0", "0", "6,506", "85.8", "1.3", "863"
+   "42", "siwa_pvf", "final", "c7194ce", "routed", "+147.0", "0", "+17.9", "0", "0", "6,560", "85.8", "0.8", "866"
 
 Routed rows give the worse of the two corners for hold (the fast one), and in
 brackets the global router's edges that go over the derated capacity while the
@@ -98,3 +100,6 @@ they are the sized ones.
    "36", "siwa_pvf", "base", "23", "whole", "38", "FAIL", "one repair buffer's input slew 0.3296 ns (0.32); drc open by the tool row"
    "39", "sector_acc", "final", "38", "whole", "10", "PASS", ""
    "40", "sector_acc", "base", "38", "whole", "10", "PASS", ""
+   "41", "siwa_pvf", "final", "38", "whole", "37", "FAIL", "one channel scan net's load slew 0.3303 ns (0.32)"
+   "42", "siwa_pvf", "base", "42", "electrical", "1", "PARTIAL", ""
+   "42", "siwa_pvf", "final", "42", "electrical", "1", "PARTIAL", ""
