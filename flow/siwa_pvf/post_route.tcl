@@ -271,6 +271,46 @@ foreach register $north_registers {
     }
 }
 
+# Delay a north register that the tree leaves early, a buffer at a time, while the buffer
+# brings it nearer the mean at both corners. Sign-off holds every port register within
+# 39 ps of the mean arrival, and the bx0 register came 38.9 ps early at SS (run 43).
+proc north_buffers {} {
+    lmap inst [[ord::get_db_block] getInsts] {
+        expr {[string match clk_north* [$inst getName]] ? [$inst getName] : [continue]}
+    }
+}
+proc worst_offset {pin means} {
+    tcl::mathfunc::max {*}[lmap corner {slow fast} {
+        expr {abs([lindex [clock_arrival $pin $corner] 0] - [dict get $means $corner])}
+    }]
+}
+set means [dict create slow [top_mean_arrival slow] fast [top_mean_arrival fast]]
+foreach register $north_registers {
+    set pin_name [$register getName]/[[[clock_pin_of $register] getMTerm] getName]
+    for {set step 1} {$step <= 3} {incr step} {
+        set offset [expr {[lindex [clock_arrival [get_pins $pin_name] slow] 0] - [dict get $means slow]}]
+        set before [worst_offset [get_pins $pin_name] $means]
+        if {$offset > -15.0} break
+        set old_buffers [north_buffers]
+        insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $delay_buffer \
+            -buffer_name clk_north -net_name clk_north
+        set after [worst_offset [get_pins $pin_name] $means]
+        if {$after >= $before} {
+            # remove_buffers with no name strips every buffer, the tree's too
+            set new_buffers [lmap name [north_buffers] { expr {$name in $old_buffers ? [continue] : $name} }]
+            if {[llength $new_buffers] != 1} {
+                error "clock balance: found [llength $new_buffers] new north buffers, expected 1"
+            }
+            remove_buffers {*}$new_buffers
+            puts [format "clock balance: %s not delayed, a buffer left it %.1f ps from the mean, was %.1f" \
+                [$register getName] $after $before]
+            break
+        }
+        puts [format "clock balance: %s delayed by a buffer, %.1f ps from the mean at the worse corner, was %.1f" \
+            [$register getName] $after $before]
+    }
+}
+
 # Buffer each net that a partition drives over more than 200 um, next to the driving pin.
 # The scan hops from the ranker's south edge to the north-east accumulator run about
 # 290 um with no cell on them and broke the partition pins' slew limit on the extracted
