@@ -361,6 +361,13 @@ banks' pin columns (``flow/sector_acc/power_grid.tcl``). ``vertex_ranker`` has
 47 of each rail at 5.4 um (``flow/power_grid.tcl``). Inside a partition the
 straps are M5 and M6 over M1 and M2 rails.
 
+Each accumulator also draws the 32 M4 supply pins of its two ambiguous lists
+(``fakeram7_64x28``) as bars of its own metal, the size and net of each pin.
+Their M5 straps land on those pins with 0.312 x 0.096 um M4 vias, which break
+M4.W.3 where the memory is an empty cell, as in the top's DRC (runs 31 and
+38). The bars lie within the pins, so a memory layout of your own merges with
+them and adds nothing.
+
 The sign-off drop check models the bumps as a checkerboard of VDD and VSS on
 a 20 um step, each with a 16 um pad that feeds the M9 straps of its rail. That
 gives 137 VDD bumps with 274 feed points and 136 VSS bumps with 272 feed
