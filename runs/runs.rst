@@ -52,6 +52,12 @@ one.
    "38", "siwa_pvf", "final", "0e0f297", "routed", "+147.0", "0", "+17.9", "0", "0", "6,560", "85.8", "0.8", "866"
    "42", "siwa_pvf", "base", "c7194ce", "routed", "+86.9", "0", "+19.5", "0", "0", "6,506", "85.8", "1.3", "863"
    "42", "siwa_pvf", "final", "c7194ce", "routed", "+147.0", "0", "+17.9", "0", "0", "6,560", "85.8", "0.8", "866"
+   "45", "sector_acc", "base", "84f19fd", "routed", "+17.0", "0", "+6.3", "0 (6)", "0", "41,510", "56.8", "6.6", "6,416"
+   "45", "sector_acc", "final", "84f19fd", "routed", "+22.6", "0", "+6.1", "0 (3)", "0", "47,441", "62.0", "6.7", "7,366"
+   "45", "vertex_ranker", "base", "84f19fd", "routed", "+2.9", "0", "+6.3", "0 (1)", "0", "105,090", "48.3", "17.3", "15,781"
+   "45", "vertex_ranker", "final", "84f19fd", "routed", "+5.4", "0", "+4.2", "0 (3)", "0", "132,855", "60.0", "16.8", "19,623"
+   "45", "siwa_pvf", "base", "84f19fd", "routed", "+86.9", "0", "+19.5", "0", "0", "6,511", "85.8", "1.2", "864"
+   "45", "siwa_pvf", "final", "84f19fd", "routed", "+147.0", "0", "+17.9", "0", "0", "6,564", "85.8", "0.8", "866"
 
 Routed rows give the worse of the two corners for hold (the fast one), and in
 brackets the global router's edges that go over the derated capacity while the
@@ -103,3 +109,5 @@ they are the sized ones.
    "41", "siwa_pvf", "final", "38", "whole", "37", "FAIL", "one channel scan net's load slew 0.3303 ns (0.32)"
    "42", "siwa_pvf", "base", "42", "electrical", "1", "PARTIAL", ""
    "42", "siwa_pvf", "final", "42", "electrical", "1", "PARTIAL", ""
+   "43", "siwa_pvf", "final", "42", "whole", "n/a", "PASS", ""
+   "44", "siwa_pvf", "base", "42", "whole, cut off", "n/a", "none", "machine shut down during the run"
