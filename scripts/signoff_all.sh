@@ -4,9 +4,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# One whole sign-off run at a time, since a ranker's run can take most of the memory
-THREADS="${SIGNOFF_THREADS:-8}"
-export THREADS
+# One whole sign-off run at a time, since a ranker's run can take most of the memory.
+# Layouts run four threads each, the count that the recorded layouts were made with,
+# so that they repeat exactly.
+SIGNOFF_THREADS="${SIGNOFF_THREADS:-8}"
+LAYOUT_THREADS=4
 LEVELS="sector_acc vertex_ranker siwa_pvf"
 REVISIONS="base final"
 LOG_ROOT=build/signoff-all
@@ -15,17 +17,35 @@ mkdir -p "$LOG_ROOT"
 STEP_PREFIX=signoff
 source scripts/steps.sh
 
-# Run one whole sign-off run, which passes on SIGNOFF PASS only
+# Run one whole sign-off run, which passes on SIGNOFF PASS only. A release run applies the
+# release bars, whose record check compares the figures with runs/signoff.csv, so it
+# records nothing; any other run records its figures there.
 signoff_pass() {
-    signoff run "$@" --record ${RELEASE:+--release} -j "$THREADS" | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'
+    local mode=--record
+    if [ -n "$RELEASE" ]; then
+        mode=--release
+    fi
+    signoff run "$@" $mode -j "$SIGNOFF_THREADS" | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'
 }
 
-# Lay out every level to GDS, the partitions before the top
+# Lay out every level to GDS, the four partition layouts side by side, then both tops
 for rev in $REVISIONS; do
     for level in sector_acc vertex_ranker; do
-        step "layout-$level-$rev" make gds LEVEL=$level REV=$rev
+        background "layout-$level-$rev" make gds LEVEL=$level REV=$rev THREADS=$LAYOUT_THREADS
     done
-    step "layout-siwa_pvf-$rev" bash -c "make abstracts LEVEL=siwa_pvf REV=$rev && make gds LEVEL=siwa_pvf REV=$rev"
+done
+wait
+for rev in $REVISIONS; do
+    for level in sector_acc vertex_ranker; do
+        collect "layout-$level-$rev"
+    done
+done
+for rev in $REVISIONS; do
+    background "layout-siwa_pvf-$rev" bash -c "make abstracts LEVEL=siwa_pvf REV=$rev && make gds LEVEL=siwa_pvf REV=$rev THREADS=$LAYOUT_THREADS"
+done
+wait
+for rev in $REVISIONS; do
+    collect "layout-siwa_pvf-$rev"
 done
 
 # Hold every level to the project's own checks
