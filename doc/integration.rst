@@ -248,16 +248,16 @@ clock pin (``flow/siwa_pvf/clock_root.tcl``).
 Each partition's clock tree is built inside the partition, and its insertion
 delay comes with its timing views. The table gives the rising-edge
 ``min_clock_tree_path`` and ``max_clock_tree_path`` at the ``clk`` pin of
-the abstracts of the run-23 layouts (``build/siwa_pvf-REV/abstracts/*.lib``),
+the abstracts of the run-45 layouts (``build/siwa_pvf-REV/abstracts/*.lib``),
 at a clock transition of 20 ps. The tables run from 0 to about 310 ps of
 transition, and the falling-edge tables are 10 to 30 ps longer.
 
 =================  =======  ==================  ==================
 Partition          Corner   Base (ps)           Final (ps)
 =================  =======  ==================  ==================
-``sector_acc``     slow     180.95 to 213.72    196.17 to 218.69
-``sector_acc``     typical  138.73 to 158.83    147.01 to 167.42
-``sector_acc``     fast     112.89 to 127.38    117.09 to 137.55
+``sector_acc``     slow     181.12 to 213.96    196.63 to 218.54
+``sector_acc``     typical  138.85 to 159.04    147.18 to 167.41
+``sector_acc``     fast     113.00 to 127.53    116.93 to 137.62
 ``vertex_ranker``  slow     236.11 to 262.57    247.59 to 279.42
 ``vertex_ranker``  typical  178.06 to 197.59    187.21 to 210.17
 ``vertex_ranker``  fast     143.87 to 159.73    151.43 to 169.96
@@ -274,9 +274,9 @@ finish stage gives it per partition in ``reports/6_final.boundary.rpt``, from
 the clock pin's arrival plus the insertion delay of the partition's view.
 Against flat timing that figure reads up to 2 ps later at the slow corner and
 6 ps later at the fast one, so it is the one to quote (run 29). On the layouts
-of run 23 the largest offset is +13.8 ps (slow) and +10.5 ps (fast) in the
-base revision, and -19.0 ps (slow) and +14.5 ps (fast) in the final one, at
-most 19 ps either way.
+of run 45 the largest offset is -26.8 ps (slow, ``u_acc2``) and +13.1 ps
+(fast, ``u_acc0``) in the base revision, and -23.6 ps (slow, ``u_acc2``) and
++9.0 ps (fast, ``u_ranker``) in the final one, at most 27 ps either way.
 
 The top's finish stage reports the clock latency from the block's ``clk`` pin,
 the partitions included (``reports/6_final.latency.slow.rpt`` and
