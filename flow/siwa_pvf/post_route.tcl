@@ -311,27 +311,38 @@ foreach register $north_registers {
     }
 }
 
-# Buffer each net that a partition drives over more than 200 um, next to the driving pin.
-# The scan hops from the ranker's south edge to the north-east accumulator run about
-# 290 um with no cell on them and broke the partition pins' slew limit on the extracted
-# wires, where the estimate before routing was within it.
-set buffered 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+# The driving pin of a net and the longest distance from it to a load, in database units:
+# {driver reach}, with an empty driver where no instance pin drives the net
+proc net_reach {net} {
     set driver ""
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
     }
-    if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock]} continue
+    if {$driver eq ""} {
+        return [list "" 0]
+    }
     lassign [$driver getAvgXY] found driver_x driver_y
     set reach 0
     foreach load $loads {
         lassign [$load getAvgXY] found load_x load_y
         set reach [expr {max($reach, abs($load_x - $driver_x) + abs($load_y - $driver_y))}]
     }
-    if {$reach <= 200 * [$block getDbUnitsPerMicron]} continue
-    set dbu [$block getDbUnitsPerMicron]
+    return [list $driver $reach]
+}
+
+# Buffer each net that a partition drives over more than 200 um, next to the driving pin.
+# The scan hops from the ranker's south edge to the north-east accumulator run about
+# 290 um with no cell on them and broke the partition pins' slew limit on the extracted
+# wires, where the estimate before routing was within it.
+set buffered 0
+set dbu [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    lassign [net_reach $net] driver reach
+    if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock]} continue
+    if {$reach <= 200 * $dbu} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
 
     # The floorplan keeps nets between partitions from repair, so that no cell lands in a
     # channel; this buffer is legalized into the nearest row
@@ -356,19 +367,8 @@ create_ndr -name long_wire -width {M3 0.09 M4:M5 0.12 M6:M7 0.16} -spacing {M3 0
 set widened {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
-    }
-    if {$driver eq ""} continue
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set reach 0
-    foreach load $loads {
-        lassign [$load getAvgXY] found load_x load_y
-        set reach [expr {max($reach, abs($load_x - $driver_x) + abs($load_y - $driver_y))}]
-    }
-    if {$reach <= 200 * [$block getDbUnitsPerMicron]} continue
+    lassign [net_reach $net] driver reach
+    if {$driver eq "" || $reach <= 200 * $dbu} continue
     assign_ndr -ndr long_wire -net [$net getName]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
