@@ -529,7 +529,8 @@ The accumulator needs 11,280 / 0.62 = 18,194 um2, or 151.43 um at a height of
 19,747 / 0.60 = 32,912 um2, or 129.54 um at 254.07 um, and takes 2,399 sites
 (129.546 um). The dies are 18,784 um2 and 33,747 um2, under the goals of
 18,790 um2 and 33,760 um2 in the limits, and the top's is 129,561 um2 against
-132,940 um2. The routed figures are from run 23. ``make check_routed``
+132,940 um2. The routed figures are from run 23; on the layouts of run 45 the
+accumulator is at 62.03% and the ranker at 59.99%. ``make check_routed``
 measures the partitions' final layouts from their DEF in the same way and
 fails outside 0.5 points of the target, and CI runs it. The placed figure of
 each level is held to the target as a ceiling by ``make check``.
@@ -769,8 +770,8 @@ level.
 Final drop
 ----------
 
-Run 23 laid out both revisions of every level on the partition outlines sized
-at commit ``e3b5e2b`` (``flow/outlines.mk``), with the flow of commit ``3c09f54``. The table below is generated from
+Run 45 laid out both revisions of every level on the partition outlines sized
+at commit ``e3b5e2b`` (``flow/outlines.mk``), with the flow of commit ``84f19fd``. The table below is generated from
 the flow's reports of that run by ``scripts/growth_table.py``. Synthesized
 cells are the standard cells of the synthesized netlist, without the SRAM
 macros and, at the top, without the five partitions. Placed cells are the
@@ -789,7 +790,7 @@ ranker's, so both partitions exceed that figure. Both revisions still fit,
 because the outlines hold the final revision's content (`Partition
 outlines`_). After routing the accumulator grows by 13.7%, less than its
 logic, because its taps and clock tree do not grow, and the ranker by 25.4%. The top's own logic does not change. Its routed count moves
-with the hold buffers of the routing stages (2,347 in the base and 2,529 in
+with the hold buffers of the routing stages (2,270 in the base and 2,391 in
 the final revision, with the hold margin of 17 ps), not with the prompt sum.
 
 Growth of the ranker by unit
@@ -840,7 +841,7 @@ Pins and macros
 ~~~~~~~~~~~~~~~
 
 ``scripts/compare_revisions.py`` compared the placed databases of the two
-revisions at every level of run 23 and printed:
+revisions at every level of run 45 and printed:
 
 ::
 
@@ -863,13 +864,13 @@ Size of the design
 The statement of work estimates about 315,000 placed cells, made up of
 55,000 for each accumulator, 70,000 for the ranker and 25,000 for the top.
 K is 32, the largest value that the architects accept, so the table gives the
-planned size of the design. It counts the placed cells of run 23 (standard
+planned size of the design. It counts the placed cells of run 45 (standard
 cells and taps, without the 56 SRAM macros).
 
 .. include:: growth_table.rst
    :start-after: .. size per level
 
-The final revision places 299,848 cells and the base revision 251,838. In
+The final revision places 300,010 cells and the base revision 251,856. In
 the final revision the accumulator comes to about three quarters of its
 estimate, because its
 histogram and track buffers are in SRAMs. The ranker places 124,856 cells in
