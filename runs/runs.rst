@@ -111,3 +111,8 @@ they are the sized ones.
    "42", "siwa_pvf", "final", "42", "electrical", "1", "PARTIAL", ""
    "43", "siwa_pvf", "final", "42", "whole", "n/a", "PASS", ""
    "44", "siwa_pvf", "base", "42", "whole, cut off", "n/a", "none", "machine shut down during the run"
+   "46", "sector_acc", "final", "45", "whole", "22", "PASS", ""
+   "47", "sector_acc", "base", "45", "whole", "19", "PASS", ""
+   "48", "vertex_ranker", "final", "45", "whole", "140", "PASS", ""
+   "49", "siwa_pvf", "final", "45", "clocks, slack, electrical", "2", "PARTIAL", ""
+   "49", "siwa_pvf", "base", "45", "clocks, slack, electrical", "3", "PARTIAL", ""
