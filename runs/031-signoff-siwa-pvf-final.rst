@@ -56,3 +56,5 @@ and none was made.
 
 The mutants check left mutants 8 and 25 of the whole draw and 95 and 109 in
 control logic alive, above the bars. They are listed as open in the README.
+
+The script was removed after the pin bars of run 38 took the markers away (runs 41 and 43); it stays in the history at commit 7b43ef4.

@@ -4,7 +4,7 @@ Runs 46 and 47: whole sign-off runs of the accumulator on the layouts of run 45
 ``signoff run signoff/sector_acc.toml -D revision=R --record -j 8`` ran whole
 on the accumulator layouts of run 45 (flow of 84f19fd): the final revision as
 run 46, in 22 minutes, and the base revision as run 47, in 19 minutes, while
-CI and the extra DRC draws of run 52 ran beside them. Both end in SIGNOFF
+CI and the extra DRC draws of run 50 ran beside them. Both end in SIGNOFF
 PASS with 28 checks passed, and ``runs/signoff.csv`` did not change: every
 recorded figure equals that of runs 39 and 40 on the layouts of run 38.
 

@@ -116,3 +116,9 @@ they are the sized ones.
    "48", "vertex_ranker", "final", "45", "whole", "140", "PASS", ""
    "49", "siwa_pvf", "final", "45", "clocks, slack, electrical", "2", "PARTIAL", ""
    "49", "siwa_pvf", "base", "45", "clocks, slack, electrical", "3", "PARTIAL", ""
+   "50", "sector_acc", "final", "45", "drc, seeds 31 and 32", "11 and 13", "PARTIAL", ""
+   "50", "sector_acc", "base", "45", "drc, seeds 31 and 32", "15 each", "PARTIAL", ""
+   "50", "vertex_ranker", "final", "45", "drc, seeds 31 and 32", "30 and 31", "PARTIAL", ""
+   "50", "vertex_ranker", "base", "45", "drc, seeds 31 and 32", "32 and 36", "PARTIAL", ""
+   "51", "siwa_pvf", "final", "45", "whole", "82", "PASS", ""
+   "51", "vertex_ranker", "base", "45", "whole, stopped", "1", "none", "stopped: could not end within the session"

@@ -43,18 +43,18 @@ siwa_pvf-base,timed_endpoints,8732
 siwa_pvf-base,wire_length_um,153883
 siwa_pvf-final,bench_cycles_per_event,576
 siwa_pvf-final,bench_latency_cycles,698
-siwa_pvf-final,cell_area_um2,865.717
+siwa_pvf-final,cell_area_um2,866.067
 siwa_pvf-final,core_area_um2,127968
 siwa_pvf-final,die_area_um2,129561
 siwa_pvf-final,excepted_endpoints,40
 siwa_pvf-final,exceptions,3
 siwa_pvf-final,hold_slack_ns,0.017507
 siwa_pvf-final,period_ns,0.7797
-siwa_pvf-final,power_mw,606.586
-siwa_pvf-final,setup_slack_ns,0.145712
+siwa_pvf-final,power_mw,606.592
+siwa_pvf-final,setup_slack_ns,0.147828
 siwa_pvf-final,synth_cells,2624
 siwa_pvf-final,timed_endpoints,8932
-siwa_pvf-final,wire_length_um,155778
+siwa_pvf-final,wire_length_um,155774
 vertex_ranker-base,bench_cycles_per_event,576
 vertex_ranker-base,bench_latency_cycles,698
 vertex_ranker-base,cell_area_um2,15781.2
