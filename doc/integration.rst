@@ -304,7 +304,7 @@ abstracts are written by
 - The top's own sign-off times the partitions by these views, so its slack
   leaves out the paths inside them. Flat timing (``make flat_timing``), with
   every level's netlist and parasitics, covers those paths in functional mode
-  (run 23: setup +22.9 / +15.3 ps, hold +7.8 / +8.0 ps, base / final).
+  (run 45: setup +23.2 / +15.3 ps, hold +7.8 / +8.0 ps, base / final).
 - The top's drop check loads each partition with the power of its own sign-off
   run, fed at the middles of its M6 supply pins, so the top's drop is an
   estimate.
@@ -379,17 +379,20 @@ own feed points.
 
 The specification allows a static drop of 3% per rail, shared as 0.5% inside
 each partition and 2.5% at the top, because the drops of the levels add. The
-figures are those of the whole sign-off runs of the layouts of run 23.
+figures are those of the whole sign-off runs of the layouts of run 45, except
+the base revision's ranker (run 33) and top (run 36), whose whole runs were on
+the layouts of run 23; run 36 failed on a slew that the layouts of run 42
+mend, and its drop check passed.
 
 =================  =====  ====  ===================  ==========  ===========
 Level              Rev.   Run   Drop, VDD / VSS      Limit       Power
 =================  =====  ====  ===================  ==========  ===========
-``sector_acc``     base   34    0.429% / 0.433%      0.5%        137.1 mW
-``sector_acc``     final  27    0.429% / 0.433%      0.5%        138.4 mW
+``sector_acc``     base   47    0.429% / 0.433%      0.5%        137.2 mW
+``sector_acc``     final  46    0.429% / 0.433%      0.5%        138.4 mW
 ``vertex_ranker``  base   33    0.292% / 0.321%      0.5%        39.0 mW
-``vertex_ranker``  final  28    0.359% / 0.337%      0.5%        47.2 mW
+``vertex_ranker``  final  48    0.359% / 0.337%      0.5%        47.2 mW
 ``siwa_pvf``       base   36    1.42% / 1.61%        2.5%        593.5 mW
-``siwa_pvf``       final  31    1.43% / 1.63%        2.5%        606.9 mW
+``siwa_pvf``       final  51    1.43% / 1.63%        2.5%        606.6 mW
 =================  =====  ====  ===================  ==========  ===========
 
 The top's power is the whole block's, with each accumulator at its run's power
@@ -471,29 +474,28 @@ pass through pipelines as deep as the track path. The partitions have no
 Sign-off coverage
 -----------------
 
-On the layouts of run 23, ``sector_acc`` and ``vertex_ranker`` pass their
-whole sign-off runs in both revisions (runs 27, 28, 33 and 34). The top's final
-revision (run 31) passes every check but ``drc``, which fails on 189 M4.W.3
-markers on the M4 supply pins of the memories nested in ``u_acc2``: at the top
-the sign-off command draws those memories without their pins, and the
-project's ``scripts/check_marker_pins.py`` finds every marker on one (row
-``siwa_pvf:drc:rule/M4.W.3`` in ``signoff/pending``).
-The top's base revision (run 36) finds the same markers and also fails
-``electrical`` on one repair buffer's input slew (0.3296 ns against 0.32 ns at
-SS), so neither of the top's revisions is signed off.
+On the layouts of run 45, ``sector_acc`` passes its whole sign-off runs in both revisions
+(runs 46 and 47), and ``vertex_ranker`` (run 48) and the top (run 51) pass
+theirs in the final revision. The base revision of the ranker and of the top
+has no whole run on these layouts: the ranker's base passed on the layout of
+run 23 (run 33), whose stage report figures its layout of run 45 repeats, and
+the top's base passes its clocks, slack and electrical checks (run 49). The
+base revision is not signed off at those two levels.
 
-DRC is judged on a draw of windows of 10 um, not on the whole die. Run 35 added
-draws with other seeds.
+DRC is judged on a draw of windows of 10 um, not on the whole die. Besides
+the draw of each whole run, run 50 drew other windows with the seeds 31 and
+32 (``--only drc`` in a folder of its own), and ``scripts/drc_coverage.py``
+counted the windows that the draws covered together.
 
 =================  =====  ==============================  ====================
 Level              Rev.   Draws                           Windows covered
 =================  =====  ==============================  ====================
-``sector_acc``     base   runs 34 and 35 (seeds 31, 32)   91 of 208
-``sector_acc``     final  runs 27 and 35 (seeds 31, 32)   96 of 208
-``vertex_ranker``  base   runs 33 and 35 (seed 31)        124 of 364
-``vertex_ranker``  final  runs 28 and 35 (seed 31)        127 of 364
-``siwa_pvf``       base   run 36                          267 of 1,334
-``siwa_pvf``       final  run 31                          267 of 1,334
+``sector_acc``     base   run 47, run 50 (seeds 31, 32)   91 of 208
+``sector_acc``     final  run 46, run 50 (seeds 31, 32)   97 of 208
+``vertex_ranker``  base   run 50 (seeds 31, 32)           118 of 364
+``vertex_ranker``  final  run 48, run 50 (seeds 31, 32)   166 of 364
+``siwa_pvf``       base   none                            0 of 1,334
+``siwa_pvf``       final  run 51                          267 of 1,334
 =================  =====  ==============================  ====================
 
 The top's draw also covers the partitions' layouts inside its windows.
@@ -501,7 +503,10 @@ The top's draw also covers the partitions' layouts inside its windows.
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-- DRC outside the windows drawn above, at every level.
+- Whole sign-off runs of the ranker's and the top's base revision on the
+  layouts of run 45 (see `Sign-off coverage`_).
+- DRC outside the windows drawn above, at every level, and any DRC of the
+  top's base revision on the layouts of run 45.
 - Timing with real slow and fast memory views. Every figure that rests on a
   memory is an estimate (see `Typical-only memory views`_).
 - LVS at device level. On ASAP7 the sign-off command holds each cell's layout
@@ -509,11 +514,13 @@ What was not checked
   supplies included, and extracts no device. The SRAM macros are black boxes,
   and at the top each partition is traced to its pins (run 9).
 - Antennas. The sign-off antenna check was not applicable at every level in
-  runs 27, 28, 31, 33 and 34, and the abstracts carry no antenna values.
+  runs 46 to 51, and the abstracts carry no antenna values.
 - Scan shift mode in flat timing. Flat timing reads the functional
   constraints only (run 4, ``scripts/flat_timing.tcl``).
-- DRC of the memories' pins nested in the partitions at the top, which the
-  sign-off command leaves out there (run 31).
+- The memories' own layouts. The kit has none, so every memory is an empty
+  cell in the GDS and is taken as its LEF pins. The accumulators draw the
+  lists' M4 supply pins in their own metal (see Power), so the vias onto them
+  are checked against metal at both levels (runs 41 and 43).
 - The drop of run 16 (1.90% / 2.24%), which the layouts of runs 16 and 20 do
   not give again at equal partition loads (run 26).
 - The static drop with your own bump map and package.

@@ -13,53 +13,52 @@ macros, and two revisions: `base`, and `final`, which adds the prompt sum
 ![The top level of the final revision after routing, power mesh left out](doc/images/siwa_pvf-final-routed.png)
 
 The partition outlines are sized to the specification's utilization (run 23):
-the routed final revision lands at 62.04% in `sector_acc` and 59.99% in
-`vertex_ranker`, against 62% and 60%, and every die is under its goal. On
-these outlines, `sector_acc` final (run 27) and `vertex_ranker` final (run 28)
-end their whole `signoff run` in `SIGNOFF PASS`. The top's final revision
-(run 31) passes every check but `drc`, which fails on 189 M4.W.3 markers that
-lie on the pins of the memories nested in the accumulators; sign-off leaves
-those pins out at the top, so the item stands as a `tool:` row in
-`signoff/pending`, and the design is **not signed off**. Of the base revision on the sized outlines, `vertex_ranker` (run 33) and
-`sector_acc` (run 34) pass their whole runs. The top's base revision (run 36) fails `electrical` on
-one pin (a repair buffer's input at 0.3296 ns of slew against 0.32 ns at SS)
-besides the same drc markers, which stand open by the tool row.
-The open items are listed below.
+the routed final revision lands at 62.03% in `sector_acc` and 59.99% in
+`vertex_ranker`, against 62% and 60%, and every die is under its goal. On the
+layouts of run 45 (flow of commit `84f19fd`), `sector_acc` final and base
+(runs 46 and 47), `vertex_ranker` final (run 48) and the top's final revision
+(run 51) end their whole `signoff run` in `SIGNOFF PASS`. The ranker's base
+revision and the top's base revision have no whole run on these layouts: the
+ranker's base layout came out equal in every figure of the stage report to
+that of run 23, on which run 33 passed, and the top's base passes its clocks,
+slack and electrical checks (run 49), but neither is a whole run on this GDS.
+The base revision is therefore **not signed off** at the ranker and the top.
+Release 1.0 is not made (see below). The open items are listed below.
 
 ## Targets and results
 
-Layout figures are from run 23 (flow of commit `3c09f54`); sign-off figures
-from runs 27, 28 and 31 (final) and runs 33, 34 and 36 (base); bench figures from run 28
-and the `reassign` cases of commit `a1d2542`. The runs are recorded in
-[runs/](runs/runs.rst), and `runs/signoff.csv` holds the figures that the
-sign-off command recorded. This README's figures stand at commit `22ff7d4` and later.
+Layout figures are from run 45 (flow of commit `84f19fd`); sign-off figures
+from the whole runs 46, 47, 48 and 51 on those layouts, with the base revision's ranker figures from run 33 (layout of run 23) and the top's from run 49, as marked; bench figures from the same
+runs. The runs are recorded in [runs/](runs/runs.rst), and `runs/signoff.csv`
+holds the figures that the sign-off command recorded. This README's figures
+stand at commit `88d1235` and later (layouts of the flow at `84f19fd`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Latency, last track word to last vertex word | at most 832 cycles | 698 (worst pair), both revisions | bench `test=latency`, runs 27, 28, 31 |
-| Throughput | one event per 576 cycles | 576 cycles per event | bench `test=workload`, runs 27, 28, 31 |
-| Output bit-exact to the reference model | all runs | 12 of 12 runs pass, both revisions, RTL and gate netlists | sign-off `bench`, `gatesim`, runs 27, 28, 31 |
-| Setup, SS, 5% OCV, 25 ps uncertainty | no miss | sign-off (base / final): +24.4 / +31.8 ps sector_acc, +25.8 / +24.8 ps vertex_ranker, +142.5 / +117.0 ps top; flow (base / final): +17.0 / +22.5 ps sector_acc, +2.9 / +5.4 ps vertex_ranker, +146.0 / +114.1 ps top | runs 23, 27, 28, 31, 33, 34 |
-| Hold, 8 ps uncertainty, SS and FF | no miss | sign-off (base / final): +8.3 / +8.3 ps sector_acc, +7.8 / +7.8 ps vertex_ranker, +14.5 / +16.7 ps top; flow (base / final): +6.2 / +6.9, +6.3 / +4.2, +17.8 / +19.1 ps | runs 23, 27, 28, 31, 33, 34 |
-| Flat timing of the whole design | no miss | setup +22.9 / +15.3 ps, hold +7.8 / +8.0 ps (base / final) | run 23 |
-| Router violations, unrouted nets | none | 0 at every level and revision | run 23 |
-| Static IR drop (VDD / VSS) | 0.5% per partition, 2.5% top | final: sector_acc 0.429 / 0.433%, vertex_ranker 0.359 / 0.337%, top 1.43 / 1.63%; base: sector_acc 0.429 / 0.433%, vertex_ranker 0.292 / 0.321%, top 1.42 / 1.61% | runs 27, 28, 31, 33, 34, 36 |
-| Port registers near the mean clock arrival | within 39 ps | final: at most 5.2 ps sector_acc, 12.9 ps vertex_ranker, 17.2 ps top; base: 11.3 ps, 9.8 ps, 8.9 ps top | runs 27, 28, 31, 33, 34, 36 |
-| Clock offset of the partitions' registers from the top's | no bound set | largest: +13.8 / +10.5 ps (base, slow / fast), -19.0 / +14.5 ps (final) | runs 23, 29 |
-| SLVT share per level | at most 35% | 6.7 / 6.7% sector_acc, 17.3 / 16.8% vertex_ranker, 0.2 / 0.3% top (base / final) | run 23 |
-| Utilization, final revision, after routing | 62% accumulator, 60% ranker (within 0.5 points, `make check_routed`) | 62.04% and 59.99% | run 23 |
-| Die area goals | 18,790 / 33,760 / 132,940 um2 | 18,784 / 33,747 / 129,561 um2 | runs 23, 27, 28, 31 |
-| Die outline | about 1.6:1 | 453.978 x 285.39 um (1.59:1) | run 23 |
-| Channels between partitions | at most 12 um | 6.456, 6.438 and 11.61 um | run 23 |
-| Pins and macros identical in both revisions | identical | identical at every level | `scripts/compare_revisions.py`, run 23 |
-| Placed cells | about 315,000 | 251,838 (base) and 299,848 (final) with taps, without the 56 SRAM macros (K = 32, the largest allowed); see the plan, section Final drop | run 23 |
-| Coverage, lines and branches | 90% | 100% and at least 99.67% at every level | runs 27, 28, 31 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | final: 30/20 sector_acc (run 27), 28/18 vertex_ranker (run 32, after new stimulus; 27/15 in run 28), 28/18 top (run 31); base: 30/20 sector_acc, 28/18 vertex_ranker (runs 33, 34), 28/19 top (run 36) | runs 27, 28, 31 to 34, 36 |
+| Latency, last track word to last vertex word | at most 832 cycles | 698 (worst pair), both revisions | bench `test=latency`, runs 46, 47, 48, 51 |
+| Throughput | one event per 576 cycles | 576 cycles per event | bench `test=workload`, runs 46, 47, 48, 51 |
+| Output bit-exact to the reference model | all runs | every bench run passes, both revisions, RTL and gate netlists | sign-off `bench`, `gatesim`, runs 46, 47, 48, 51 |
+| Setup, SS, 5% OCV, 25 ps uncertainty | no miss | sign-off (base / final): +24.4 / +31.1 ps sector_acc, +25.8 (run 33, layout 23) / +24.8 ps vertex_ranker, +96.4 (run 49, no whole run) / +147.8 ps top; flow (base / final): +17.0 / +22.6 ps sector_acc, +2.9 / +5.4 ps vertex_ranker, +86.9 / +147.0 ps top | runs 33, 45 to 49, 51 |
+| Hold, 8 ps uncertainty, SS and FF | no miss | sign-off (base / final): +8.3 / +8.3 ps sector_acc, +7.8 (run 33) / +7.8 ps vertex_ranker, +18.3 (run 49) / +17.5 ps top; flow (base / final): +6.3 / +6.1, +6.3 / +4.2, +19.5 / +17.9 ps | runs 33, 45 to 49, 51 |
+| Flat timing of the whole design | no miss | setup +23.2 / +15.3 ps, hold +7.8 / +8.0 ps (base / final) | run 45 |
+| Router violations, unrouted nets | none | 0 at every level and revision | run 45 |
+| Static IR drop (VDD / VSS) | 0.5% per partition, 2.5% top | final: sector_acc 0.429 / 0.433%, 0.359 / 0.337% vertex_ranker, 1.43 / 1.63% top; base: sector_acc 0.429 / 0.433%, 0.292 / 0.321% (run 33, layout 23) vertex_ranker, no whole run top | runs 33, 46 to 49, 51 |
+| Port registers near the mean clock arrival | within 39 ps | final: at most 5.2 ps sector_acc, 12.9 ps vertex_ranker, 14.2 ps top; base: 11.3 ps, 9.8 ps vertex_ranker (run 33), 23.3 ps (run 49) top | runs 33, 46 to 49, 51 |
+| Clock offset of the partitions' registers from the top's | no bound set | largest: -26.8 / +13.1 ps (base, slow / fast), -23.6 / +9.0 ps (final) | run 45 |
+| SLVT share per level | at most 35% | 6.6 / 6.7% sector_acc, 17.3 / 16.8% vertex_ranker, 1.2 / 0.8% top (base / final) | run 45 |
+| Utilization, final revision, after routing | 62% accumulator, 60% ranker (within 0.5 points, `make check_routed`) | 62.03% and 59.99% | run 45 |
+| Die area goals | 18,790 / 33,760 / 132,940 um2 | 18,784 / 33,747 / 129,561 um2 | runs 33, 46 to 49, 51 |
+| Die outline | about 1.6:1 | 453.978 x 285.39 um (1.59:1) | run 45 |
+| Channels between partitions | at most 12 um | 6.456, 6.438 and 11.61 um | run 45 |
+| Pins and macros identical in both revisions | identical | identical at every level | `scripts/compare_revisions.py`, run 45 |
+| Placed cells | about 315,000 | 251,856 (base) and 300,010 (final) with taps, without the 56 SRAM macros (K = 32, the largest allowed); see the plan, section Final drop | run 45 |
+| Coverage, lines and branches | 90% | 100% and at least 99.66% at every level | runs 33, 46 to 49, 51 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | final: 30/20 sector_acc, 28/18 vertex_ranker, 28/20 top; base: 30/20 sector_acc, 28/18 (run 33) vertex_ranker, no whole run top | runs 33, 46 to 49, 51 |
 
 The top's sign-off slack and drop rest on the partitions' abstracts: its
 timing uses their Liberty views (paths inside them are left out), and its drop
 check takes each partition as the power of its own run, so both top figures
-are estimates. Flat timing of every level's netlist and parasitics (run 23)
+are estimates. Flat timing of every level's netlist and parasitics (run 45)
 gives the figures across the hierarchy. The SRAMs' Liberty is typical only and is
 taken with a 10% derate at every corner, so every timing figure that rests on
 a macro path is an estimate too (see the plan). The flow's setup slack reads
@@ -72,46 +71,49 @@ The RTL is frozen at commit `b7c7a76` (see the plan); CI runs coverage with the
 bench and the mutants from then on.
 
 Closed: the interface specification, the reference model, the RTL of both
-revisions, the bench (twelve runs, all passing), coverage and the mutant bars
-at every level, the constraints of every level and mode, the outlines sized
-to the utilization targets and checked after routing, the flow through GDS at
-every level and revision, the floorplan, revision, reset, scan shift,
-equivalence and flat timing checks, the hand-off views (`make handoff`), and
-whole sign-off runs ending in `SIGNOFF PASS` of `sector_acc` and `vertex_ranker` in both revisions on the sized outlines
-(runs 27, 28, 33 and 34).
+revisions, the bench, coverage and the mutant bars at every level, the
+constraints of every level and mode, the outlines sized to the utilization
+targets and checked after routing, the flow through GDS at every level and
+revision, the floorplan, revision, reset, scan shift, equivalence and flat
+timing checks, the hand-off views (`make handoff`, built from the layouts of
+run 45), and whole sign-off runs ending in `SIGNOFF PASS` of `sector_acc` in
+both revisions, `vertex_ranker` final and the top's final revision on the
+layouts of run 45 (runs 46, 47, 48 and 51).
 
 Open:
 
-- The top's final revision (run 31): `drc` fails on 189 M4.W.3 markers, all
-  on the M4 supply pins of the ambiguous lists inside `u_acc2`, where sign-off
-  at the top leaves the nested memories' pins out. The row
-  `siwa_pvf:drc:rule/M4.W.3` (`tool:`) in `signoff/pending` stands for it, and
-  `scripts/check_marker_pins.py` finds every marker on such a pin. A run with
-  the row would end in `SIGNOFF OPEN`; none was made.
-- The top's base revision (run 36): `electrical` fails on one pin,
-  `rebuffer2339/A`, at 0.3296 ns of slew against 0.32 ns at SS (0.3232 at TT,
-  0.3201 at FF); the cause was not traced. `drc` finds the same 189 M4.W.3
-  markers, open by the tool row. The design is not signed off.
-- Surviving mutants, above the bars: at the ranker's final revision 7, 16, 97
-  and 105, which run 32 shows cannot change an output, and at the top's final
-  revision 8, 25, 95 and 109 (run 31), not yet answered. The new `reassign`
-  stimulus (run 32) has not been through the mutants of the base revisions or
-  the top.
-- DRC is judged on draws of windows. With the extra draws of run 35, the windows that have been through the
-  deck on the layouts of run 23 are 96 of 208 (sector_acc final), 91 of 208
-  (sector_acc base), 127 of 364 (vertex_ranker final), 124 of 364
-  (vertex_ranker base) and 267 of 1,334 (top final, one draw). Run 31's
-  markers were in windows that the accumulator's own draws cannot show.
-- The final revision adds 17.0% to the accumulator's cells and 26.8% to the
-  ranker's, against the statement's 8% (plan, section Final drop).
-- Release 1.0 is not made: `make signoff` (every level and revision, the
-  project's checks and a whole run of each) has not run from a clean checkout,
-  and the release needs nothing open.
+- The whole runs of the ranker's base revision and of the top's base
+  revision on the layouts of run 45. On this machine the ranker's final run
+  took 140 minutes, most of it in the constraint audits of its 1,746 ports,
+  so the two could not end within the session; the ranker's was started and
+  stopped (run 51). The earlier base runs (33 for the ranker, PASS; 36 for the
+  top, FAIL on one slew and the tool row of that time) were on the layouts of
+  run 23.
+- Surviving mutants, above the bars: at the ranker 7, 16, 97 and 105, which
+  run 32 shows cannot change an output, and at the top 8 and 25, which run 37
+  shows cannot change an output. They stand as listed survivors; no test
+  catches them.
+- DRC is judged on draws of windows of 10 um, not on the whole die. On the
+  layouts of run 45 the draws together covered 97 and 91 of 208 windows (sector_acc final and base), 166 and 118 of 364 (vertex_ranker final and base) and 267 of 1,334 (top final) (runs 46, 47, 48 and 51 and
+  the extra draws of run 50); the top's base revision has no draw on these
+  layouts. The rest of each layout has not been through the deck.
+- The final revision adds 17.0% to the accumulator's synthesized cells and
+  26.8% to the ranker's, against the statement's 8% (plan, section Final
+  drop).
+- Release 1.0 is not made: `make signoff` (every level and revision from a
+  clean checkout, the project's checks, and a whole run of each with
+  `--release`) has not been run. On this machine the six whole runs take
+  about eight hours one after the other (22 and 19 minutes for the
+  accumulator, 140 for the ranker's final revision, 82 for the top's, runs 46
+  to 51).
 
 Noticed: the top's drop of run 16 (1.90% / 2.24%) could not be reproduced; at
 equal partition loads the layouts of runs 16 and 20 read the same 1.38% /
 1.64% (run 26). In a scratch build without whole partition runs, the top's
 `ir` check loaded the partitions with 0 mW and said nothing of it (run 26).
+The top's port registers were 0.1 ps inside the 39 ps bound in run 43; with
+the north register delay of run 45 the largest offset is 14.2 ps (final, run
+51) and 23.3 ps (base, run 49) at sign-off.
 
 ## Building and testing
 
@@ -150,7 +152,12 @@ the sha256 of every file, the commit and the layout run that you give as
 `HANDOFF_RUN=N`.
 
 The `signoff` command reads the layouts in `build/LEVEL-REV/` as
-`signoff run signoff/LEVEL.toml -D revision=REV`.
+`signoff run signoff/LEVEL.toml -D revision=REV`. `make signoff` lays out every
+level and revision, runs the project's checks on each, and then a whole
+sign-off run of each level, one at a time and the partitions before the top,
+recording the figures into `runs/signoff.csv`; with `RELEASE=1` the runs apply
+the release bars instead, whose record check compares the figures with that
+file.
 
 ## Documents
 
