@@ -2,6 +2,7 @@
 """DRC window coverage of several sign-off draws"""
 
 import argparse
+import collections
 import glob
 import math
 import os
@@ -29,15 +30,23 @@ def window_grid(total, width, height):
     return best[1], best[2]
 
 
-# Find the window a clipped GDS holds. Shapes that cross the window come whole, so take
-# the span of the small shapes' centres (vias, pins and cells' own shapes), which lie
-# within the window and its halo.
-def window_centre(path):
+# Find the grid place of the window that a clipped GDS holds. Shapes that cross the
+# window come whole, and a few shapes of cells that cross it lie further out, so the small
+# shapes' centres (vias, pins and cells' own shapes) fill the window and a margin round it.
+# Take the grid place that, widened by the margin, leaves out the fewest of them. A window
+# fails where that place leaves out more than a tenth, or where the next best place leaves
+# out less than twice as many, since the place is then not told apart.
+MARGIN_UM = 1.0
+
+
+def window_place(path, total):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    left = bottom = math.inf
-    right = top_edge = -math.inf
+    die = top.dbbox()
+    columns, rows = window_grid(total, die.width(), die.height())
+    width, height = die.width() / columns, die.height() / rows
+    centres = []
     small = 2.0 / layout.dbu
     for index in layout.layer_indexes():
         shapes = top.begin_shapes_rec(index)
@@ -45,12 +54,26 @@ def window_centre(path):
             box = shapes.shape().bbox().transformed(shapes.trans())
             if box.width() < small and box.height() < small:
                 centre = box.center()
-                left, right = min(left, centre.x), max(right, centre.x)
-                bottom, top_edge = min(bottom, centre.y), max(top_edge, centre.y)
+                centres.append((centre.x * layout.dbu - die.left, centre.y * layout.dbu - die.bottom))
             shapes.next()
-    if left == math.inf:
+    if not centres:
         raise CoverageError(f"{path} holds no small shapes")
-    return (left + right) / 2 * layout.dbu, (bottom + top_edge) / 2 * layout.dbu, top.dbbox()
+    places = collections.Counter((math.floor(x / width), math.floor(y / height)) for x, y in centres)
+    candidates = {(column + dx, row + dy) for (column, row), _ in places.most_common(4)
+                  for dx in (-1, 0, 1) for dy in (-1, 0, 1)}
+    left_out = []
+    for column, row in candidates:
+        x0, x1 = column * width - MARGIN_UM, (column + 1) * width + MARGIN_UM
+        y0, y1 = row * height - MARGIN_UM, (row + 1) * height + MARGIN_UM
+        outside = sum(1 for x, y in centres if not (x0 <= x <= x1 and y0 <= y <= y1))
+        left_out.append((outside, (column, row)))
+    left_out.sort()
+    best, place = left_out[0]
+    runner_up = left_out[1][0] if len(left_out) > 1 else len(centres)
+    if best > len(centres) / 10 or runner_up < 2 * best + 1:
+        raise CoverageError(f"{path}: place {place} leaves out {best} of {len(centres)} small shapes, "
+                            f"the next best {runner_up}")
+    return place
 
 
 def read_draw(folder):
@@ -80,13 +103,7 @@ def main():
             if total is not None and die_windows != total:
                 raise CoverageError(f"{folder}: {die_windows} windows on the die, not {total}")
             total = die_windows
-            drawn = set()
-            for path in windows:
-                x, y, die = window_centre(path)
-                columns, rows = window_grid(total, die.width(), die.height())
-                width, height = die.width() / columns, die.height() / rows
-                key = (round(x / width - 0.5), round(y / height - 0.5))
-                drawn.add(key)
+            drawn = {window_place(path, total) for path in windows}
             if len(drawn) != len(windows):
                 raise CoverageError(f"{folder}: {len(windows)} windows fall on {len(drawn)} grid places")
             print(f"drc coverage: {folder}: {len(drawn)} windows, {len(drawn - covered)} new")
