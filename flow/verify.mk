@@ -20,7 +20,7 @@ CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS := $(VERIFY_ROOT)/cells/asap7sc7p5t.v
 MACRO_MODELS := $(sort $(wildcard macros/*.v))
 
-.PHONY: netlist fourstate scanshift equivalence
+.PHONY: netlist cell_models fourstate scanshift equivalence
 
 # Write the netlists of saved stages where the database is newer. The databases are not
 # prerequisites, so that a check never starts a layout stage.
@@ -39,6 +39,8 @@ $(CELL_MODELS): scripts/cell_models.py $(MACRO_MODELS)
 	@mkdir -p $(dir $@)
 	python3 scripts/cell_models.py --kit-dir $(CELL_MODEL_DIR) --suffix _ASAP7_75t_L --suffix $(SLVT_SUFFIX) \
 		--skip $(MACRO_MODELS) --output $@
+
+cell_models: $(CELL_MODELS)
 
 # Release reset from unknown registers and check the control outputs
 fourstate: netlist $(CELL_MODELS)

@@ -76,6 +76,54 @@ for rev in $REVISIONS; do
         top_jobs+=($!)
     fi
 done
+
+# Each routed level's own checks and early sign-off run in a lane of their own, the
+# partitions' beside the top's layouts, the top's beside flat timing. Steps keep their
+# order in the summary, which collects them once every lane has ended.
+check_lane() {
+    local level="$1" rev="$2"
+    local name="$level-$rev"
+    STEP_RUN=record level_checks $level $rev
+    record "early-$name" signoff_partial "$LOG_ROOT/signoff/$name.early" \
+        "signoff/$level.toml" -D "revision=$rev" --early "build/$name/6_final.def"
+}
+check_jobs=()
+start_check_lanes() {
+    local level rev
+    for rev in $REVISIONS; do
+        for level in "$@"; do
+            if [ -f "build/$level-$rev/6_final.odb" ]; then
+                check_lane $level $rev &
+                check_jobs+=($!)
+            fi
+        done
+    done
+}
+
+# The partitions' netlists and the cell models, which the top's lanes read too, are
+# written once before the lanes start
+shared_jobs=()
+for rev in $REVISIONS; do
+    for level in $PARTITIONS; do
+        if [ -f "build/$level-$rev/6_final.odb" ]; then
+            background "netlist-$level-$rev" make netlist LEVEL=$level REV=$rev
+            shared_jobs+=($!)
+        fi
+    done
+done
+background cell-models make cell_models
+shared_jobs+=($!)
+wait "${shared_jobs[@]}"
+for rev in $REVISIONS; do
+    for level in $PARTITIONS; do
+        if [ -f "build/$level-$rev/6_final.odb" ]; then
+            collect "netlist-$level-$rev"
+        fi
+    done
+done
+collect cell-models
+start_check_lanes $PARTITIONS
+
 if [ "${#top_jobs[@]}" -gt 0 ]; then
     wait "${top_jobs[@]}"
 fi
@@ -87,19 +135,7 @@ for rev in $REVISIONS; do
     fi
 done
 
-# Every routed level against the flow's bars, floorplan, constraints and own checks
-for level in $LEVELS; do
-    for rev in $REVISIONS; do
-        name="$level-$rev"
-        if [ ! -f "build/$name/6_final.odb" ]; then
-            blocked "checks-$name" "no routed database"
-            continue
-        fi
-        level_checks $level $rev
-        step "early-$name" signoff_partial "$LOG_ROOT/signoff/$name.early" \
-            "signoff/$level.toml" -D "revision=$rev" --early "build/$name/6_final.def"
-    done
-done
+start_check_lanes siwa_pvf
 
 # Flat timing across the hierarchy
 for rev in $REVISIONS; do
@@ -118,6 +154,24 @@ done
 
 # Feed points of the committed configuration equal the grid's
 step power-sources-match-grid cmp <(grep -v '^#' signoff/siwa_pvf.power.toml) build/siwa_pvf-base/power_sources.toml
+
+# Every routed level against the flow's bars, floorplan, constraints and own checks, and
+# its early sign-off, once the check lanes have ended
+if [ "${#check_jobs[@]}" -gt 0 ]; then
+    wait "${check_jobs[@]}"
+fi
+for level in $LEVELS; do
+    for rev in $REVISIONS; do
+        name="$level-$rev"
+        if [ ! -f "build/$name/6_final.odb" ]; then
+            blocked "checks-$name" "no routed database"
+            continue
+        fi
+        for check in $(level_check_names $level $rev) "early-$name"; do
+            collect "$check"
+        done
+    done
+done
 
 # Function checks, once every lane has ended
 wait

@@ -62,19 +62,31 @@ blocked() {
 }
 
 # Hold one routed level to the flow's bars, its floorplan, constraints and the project's own
-# checks
+# checks. STEP_RUN=record runs them for a lane in the background, to be collected later in
+# the order that level_check_names gives.
+level_check_names() {
+    local level="$1" rev="$2"
+    local name="$level-$rev"
+    echo "stage-report-$name floorplan-check-$name"
+    if [ "$rev" = final ] && [ "$level" != siwa_pvf ]; then
+        echo "routed-utilization-$name"
+    fi
+    echo "constraints-$name fourstate-$name scanshift-$name equivalence-$name"
+}
+
 level_checks() {
     local level="$1" rev="$2"
     local name="$level-$rev"
-    step "stage-report-$name" python3 scripts/check_stage_report.py "build/$name/reports/6_final.rpt" "$name" signoff/pending
-    step "floorplan-check-$name" make check LEVEL=$level REV=$rev
+    local run="${STEP_RUN:-step}"
+    $run "stage-report-$name" python3 scripts/check_stage_report.py "build/$name/reports/6_final.rpt" "$name" signoff/pending
+    $run "floorplan-check-$name" make check LEVEL=$level REV=$rev
     if [ "$rev" = final ] && [ "$level" != siwa_pvf ]; then
-        step "routed-utilization-$name" make check_routed LEVEL=$level REV=$rev
+        $run "routed-utilization-$name" make check_routed LEVEL=$level REV=$rev
     fi
-    step "constraints-$name" make constraints LEVEL=$level REV=$rev
-    step "fourstate-$name" make fourstate LEVEL=$level REV=$rev
-    step "scanshift-$name" make scanshift LEVEL=$level REV=$rev
-    step "equivalence-$name" make equivalence LEVEL=$level REV=$rev
+    $run "constraints-$name" make constraints LEVEL=$level REV=$rev
+    $run "fourstate-$name" make fourstate LEVEL=$level REV=$rev
+    $run "scanshift-$name" make scanshift LEVEL=$level REV=$rev
+    $run "equivalence-$name" make equivalence LEVEL=$level REV=$rev
 }
 
 # Print the summary and fail when a step failed
