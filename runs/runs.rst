@@ -122,3 +122,5 @@ they are the sized ones.
    "50", "vertex_ranker", "base", "45", "drc, seeds 31 and 32", "32 and 36", "PARTIAL", ""
    "51", "siwa_pvf", "final", "45", "whole", "82", "PASS", ""
    "51", "vertex_ranker", "base", "45", "whole, stopped", "1", "none", "stopped: could not end within the session"
+   "52", "vertex_ranker", "base", "45", "whole", "100", "PASS", ""
+   "53", "siwa_pvf", "base", "45", "whole", "72", "PASS", ""

@@ -29,18 +29,18 @@ sector_acc-final,timed_endpoints,41976
 sector_acc-final,wire_length_um,271382
 siwa_pvf-base,bench_cycles_per_event,576
 siwa_pvf-base,bench_latency_cycles,698
-siwa_pvf-base,cell_area_um2,858.15
+siwa_pvf-base,cell_area_um2,863.573
 siwa_pvf-base,core_area_um2,127968
 siwa_pvf-base,die_area_um2,129561
 siwa_pvf-base,excepted_endpoints,40
 siwa_pvf-base,exceptions,3
-siwa_pvf-base,hold_slack_ns,0.014486
+siwa_pvf-base,hold_slack_ns,0.018317
 siwa_pvf-base,period_ns,0.7797
-siwa_pvf-base,power_mw,593.474
-siwa_pvf-base,setup_slack_ns,0.142548
+siwa_pvf-base,power_mw,593.527
+siwa_pvf-base,setup_slack_ns,0.096394
 siwa_pvf-base,synth_cells,2625
 siwa_pvf-base,timed_endpoints,8732
-siwa_pvf-base,wire_length_um,153883
+siwa_pvf-base,wire_length_um,156952
 siwa_pvf-final,bench_cycles_per_event,576
 siwa_pvf-final,bench_latency_cycles,698
 siwa_pvf-final,cell_area_um2,866.067
