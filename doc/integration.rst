@@ -379,19 +379,16 @@ own feed points.
 
 The specification allows a static drop of 3% per rail, shared as 0.5% inside
 each partition and 2.5% at the top, because the drops of the levels add. The
-figures are those of the whole sign-off runs of the layouts of run 45, except
-the base revision's ranker (run 33) and top (run 36), whose whole runs were on
-the layouts of run 23; run 36 failed on a slew that the layouts of run 42
-mend, and its drop check passed.
+figures are those of the whole sign-off runs of the layouts of run 45.
 
 =================  =====  ====  ===================  ==========  ===========
 Level              Rev.   Run   Drop, VDD / VSS      Limit       Power
 =================  =====  ====  ===================  ==========  ===========
 ``sector_acc``     base   47    0.429% / 0.433%      0.5%        137.2 mW
 ``sector_acc``     final  46    0.429% / 0.433%      0.5%        138.4 mW
-``vertex_ranker``  base   33    0.292% / 0.321%      0.5%        39.0 mW
+``vertex_ranker``  base   52    0.292% / 0.321%      0.5%        39.0 mW
 ``vertex_ranker``  final  48    0.359% / 0.337%      0.5%        47.2 mW
-``siwa_pvf``       base   36    1.42% / 1.61%        2.5%        593.5 mW
+``siwa_pvf``       base   53    1.42% / 1.61%        2.5%        593.5 mW
 ``siwa_pvf``       final  51    1.43% / 1.63%        2.5%        606.6 mW
 =================  =====  ====  ===================  ==========  ===========
 
@@ -474,28 +471,28 @@ pass through pipelines as deep as the track path. The partitions have no
 Sign-off coverage
 -----------------
 
-On the layouts of run 45, ``sector_acc`` passes its whole sign-off runs in both revisions
-(runs 46 and 47), and ``vertex_ranker`` (run 48) and the top (run 51) pass
-theirs in the final revision. The base revision of the ranker and of the top
-has no whole run on these layouts: the ranker's base passed on the layout of
-run 23 (run 33), whose stage report figures its layout of run 45 repeats, and
-the top's base passes its clocks, slack and electrical checks (run 49). The
-base revision is not signed off at those two levels.
+On the layouts of run 45, every level passes its whole sign-off run in both
+revisions: ``sector_acc`` (runs 46 and 47, final and base), ``vertex_ranker``
+(runs 48 and 52) and the top (runs 51 and 53), whose ``levels`` check read the
+partitions' runs of the same revision. Release 1.0 has not been built; the
+release bars (``--release``) were tried on ``sector_acc`` final and the top's
+final revision only (run 55), and both pass.
 
 DRC is judged on a draw of windows of 10 um, not on the whole die. Besides
-the draw of each whole run, run 50 drew other windows with the seeds 31 and
-32 (``--only drc`` in a folder of its own), and ``scripts/drc_coverage.py``
-counted the windows that the draws covered together.
+the draw of each whole run, runs 50 and 54 drew other windows with the seeds
+31 and 32 (``--only drc`` in a folder of its own), and
+``scripts/drc_coverage.py`` counted the windows that the draws covered
+together.
 
 =================  =====  ==============================  ====================
 Level              Rev.   Draws                           Windows covered
 =================  =====  ==============================  ====================
 ``sector_acc``     base   run 47, run 50 (seeds 31, 32)   91 of 208
 ``sector_acc``     final  run 46, run 50 (seeds 31, 32)   97 of 208
-``vertex_ranker``  base   run 50 (seeds 31, 32)           118 of 364
+``vertex_ranker``  base   run 52, run 50 (seeds 31, 32)   159 of 364
 ``vertex_ranker``  final  run 48, run 50 (seeds 31, 32)   166 of 364
-``siwa_pvf``       base   none                            0 of 1,334
-``siwa_pvf``       final  run 51                          267 of 1,334
+``siwa_pvf``       base   run 53, run 54 (seed 31)        442 of 1,334
+``siwa_pvf``       final  run 51, run 54 (seed 31)        438 of 1,334
 =================  =====  ==============================  ====================
 
 The top's draw also covers the partitions' layouts inside its windows.
@@ -503,10 +500,9 @@ The top's draw also covers the partitions' layouts inside its windows.
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-- Whole sign-off runs of the ranker's and the top's base revision on the
-  layouts of run 45 (see `Sign-off coverage`_).
-- DRC outside the windows drawn above, at every level, and any DRC of the
-  top's base revision on the layouts of run 45.
+- The release bars (``--release``) on the ranker's revisions and on the
+  accumulator's and the top's base revisions.
+- DRC outside the windows drawn above, at every level.
 - Timing with real slow and fast memory views. Every figure that rests on a
   memory is an estimate (see `Typical-only memory views`_).
 - LVS at device level. On ASAP7 the sign-off command holds each cell's layout
@@ -514,7 +510,7 @@ What was not checked
   supplies included, and extracts no device. The SRAM macros are black boxes,
   and at the top each partition is traced to its pins (run 9).
 - Antennas. The sign-off antenna check was not applicable at every level in
-  runs 46 to 51, and the abstracts carry no antenna values.
+  runs 46 to 48 and 51 to 53, and the abstracts carry no antenna values.
 - Scan shift mode in flat timing. Flat timing reads the functional
   constraints only (run 4, ``scripts/flat_timing.tcl``).
 - The memories' own layouts. The kit has none, so every memory is an empty

@@ -124,3 +124,8 @@ they are the sized ones.
    "51", "vertex_ranker", "base", "45", "whole, stopped", "1", "none", "stopped: could not end within the session"
    "52", "vertex_ranker", "base", "45", "whole", "100", "PASS", ""
    "53", "siwa_pvf", "base", "45", "whole", "72", "PASS", ""
+   "54", "siwa_pvf", "final", "45", "drc, seed 31", "103", "PARTIAL", ""
+   "54", "siwa_pvf", "base", "45", "drc, seed 31", "90", "PARTIAL", ""
+   "54", "siwa_pvf", "final", "45", "drc, seed 32, stopped", "52", "none", "stopped so that the other runs could end in time"
+   "55", "sector_acc", "final", "45", "whole, --release", "21", "PASS", ""
+   "55", "siwa_pvf", "final", "45", "whole, --release", "82", "PASS", ""

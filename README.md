@@ -15,45 +15,43 @@ macros, and two revisions: `base`, and `final`, which adds the prompt sum
 The partition outlines are sized to the specification's utilization (run 23):
 the routed final revision lands at 62.03% in `sector_acc` and 59.99% in
 `vertex_ranker`, against 62% and 60%, and every die is under its goal. On the
-layouts of run 45 (flow of commit `84f19fd`), `sector_acc` final and base
-(runs 46 and 47), `vertex_ranker` final (run 48) and the top's final revision
-(run 51) end their whole `signoff run` in `SIGNOFF PASS`. The ranker's base
-revision and the top's base revision have no whole run on these layouts: the
-ranker's base layout came out equal in every figure of the stage report to
-that of run 23, on which run 33 passed, and the top's base passes its clocks,
-slack and electrical checks (run 49), but neither is a whole run on this GDS.
-The base revision is therefore **not signed off** at the ranker and the top.
-Release 1.0 is not made (see below). The open items are listed below.
+layouts of run 45 (flow of commit `84f19fd`), every level of both revisions
+ends its whole `signoff run` in `SIGNOFF PASS`: `sector_acc` final and base
+(runs 46 and 47), `vertex_ranker` final and base (runs 48 and 52) and the
+top's final and base revisions (runs 51 and 53), the top's `levels` check
+reading the partitions' runs of its own revision. Release 1.0 is not made
+(see below). The open items are listed
+below.
 
 ## Targets and results
 
 Layout figures are from run 45 (flow of commit `84f19fd`); sign-off figures
-from the whole runs 46, 47, 48 and 51 on those layouts, with the base revision's ranker figures from run 33 (layout of run 23) and the top's from run 49, as marked; bench figures from the same
-runs. The runs are recorded in [runs/](runs/runs.rst), and `runs/signoff.csv`
+from the whole runs 46 to 48 and 51 to 53 on those layouts; bench figures
+from the same runs. The runs are recorded in [runs/](runs/runs.rst), and `runs/signoff.csv`
 holds the figures that the sign-off command recorded. This README's figures
-stand at commit `88d1235` and later (layouts of the flow at `84f19fd`).
+stand at commit `64ca049` and later (layouts of the flow at `84f19fd`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Latency, last track word to last vertex word | at most 832 cycles | 698 (worst pair), both revisions | bench `test=latency`, runs 46, 47, 48, 51 |
-| Throughput | one event per 576 cycles | 576 cycles per event | bench `test=workload`, runs 46, 47, 48, 51 |
-| Output bit-exact to the reference model | all runs | every bench run passes, both revisions, RTL and gate netlists | sign-off `bench`, `gatesim`, runs 46, 47, 48, 51 |
-| Setup, SS, 5% OCV, 25 ps uncertainty | no miss | sign-off (base / final): +24.4 / +31.1 ps sector_acc, +25.8 (run 33, layout 23) / +24.8 ps vertex_ranker, +96.4 (run 49, no whole run) / +147.8 ps top; flow (base / final): +17.0 / +22.6 ps sector_acc, +2.9 / +5.4 ps vertex_ranker, +86.9 / +147.0 ps top | runs 33, 45 to 49, 51 |
-| Hold, 8 ps uncertainty, SS and FF | no miss | sign-off (base / final): +8.3 / +8.3 ps sector_acc, +7.8 (run 33) / +7.8 ps vertex_ranker, +18.3 (run 49) / +17.5 ps top; flow (base / final): +6.3 / +6.1, +6.3 / +4.2, +19.5 / +17.9 ps | runs 33, 45 to 49, 51 |
+| Latency, last track word to last vertex word | at most 832 cycles | 698 (worst pair), both revisions | bench `test=latency`, runs 46 to 48, 51 to 53 |
+| Throughput | one event per 576 cycles | 576 cycles per event | bench `test=workload`, runs 46 to 48, 51 to 53 |
+| Output bit-exact to the reference model | all runs | every bench run passes, both revisions, RTL and gate netlists | sign-off `bench`, `gatesim`, runs 46 to 48, 51 to 53 |
+| Setup, SS, 5% OCV, 25 ps uncertainty | no miss | sign-off (base / final): +24.4 / +31.1 ps sector_acc, +25.8 / +24.8 ps vertex_ranker, +96.4 / +147.8 ps top; flow (base / final): +17.0 / +22.6 ps sector_acc, +2.9 / +5.4 ps vertex_ranker, +86.9 / +147.0 ps top | runs 45 to 48, 51 to 53 |
+| Hold, 8 ps uncertainty, SS and FF | no miss | sign-off (base / final): +8.3 / +8.3 ps sector_acc, +7.8 / +7.8 ps vertex_ranker, +18.3 / +17.5 ps top; flow (base / final): +6.3 / +6.1, +6.3 / +4.2, +19.5 / +17.9 ps | runs 45 to 48, 51 to 53 |
 | Flat timing of the whole design | no miss | setup +23.2 / +15.3 ps, hold +7.8 / +8.0 ps (base / final) | run 45 |
 | Router violations, unrouted nets | none | 0 at every level and revision | run 45 |
-| Static IR drop (VDD / VSS) | 0.5% per partition, 2.5% top | final: sector_acc 0.429 / 0.433%, 0.359 / 0.337% vertex_ranker, 1.43 / 1.63% top; base: sector_acc 0.429 / 0.433%, 0.292 / 0.321% (run 33, layout 23) vertex_ranker, no whole run top | runs 33, 46 to 49, 51 |
-| Port registers near the mean clock arrival | within 39 ps | final: at most 5.2 ps sector_acc, 12.9 ps vertex_ranker, 14.2 ps top; base: 11.3 ps, 9.8 ps vertex_ranker (run 33), 23.3 ps (run 49) top | runs 33, 46 to 49, 51 |
+| Static IR drop (VDD / VSS) | 0.5% per partition, 2.5% top | final: sector_acc 0.429 / 0.433%, 0.359 / 0.337% vertex_ranker, 1.43 / 1.63% top; base: sector_acc 0.429 / 0.433%, 0.292 / 0.321% vertex_ranker, 1.42 / 1.61% top | runs 46 to 48, 51 to 53 |
+| Port registers near the mean clock arrival | within 39 ps | final: at most 5.2 ps sector_acc, 12.9 ps vertex_ranker, 14.2 ps top; base: 11.3 ps sector_acc, 9.8 ps vertex_ranker, 23.3 ps top | runs 46 to 48, 51 to 53 |
 | Clock offset of the partitions' registers from the top's | no bound set | largest: -26.8 / +13.1 ps (base, slow / fast), -23.6 / +9.0 ps (final) | run 45 |
 | SLVT share per level | at most 35% | 6.6 / 6.7% sector_acc, 17.3 / 16.8% vertex_ranker, 1.2 / 0.8% top (base / final) | run 45 |
 | Utilization, final revision, after routing | 62% accumulator, 60% ranker (within 0.5 points, `make check_routed`) | 62.03% and 59.99% | run 45 |
-| Die area goals | 18,790 / 33,760 / 132,940 um2 | 18,784 / 33,747 / 129,561 um2 | runs 33, 46 to 49, 51 |
+| Die area goals | 18,790 / 33,760 / 132,940 um2 | 18,784 / 33,747 / 129,561 um2 | runs 46 to 48, 51 to 53 |
 | Die outline | about 1.6:1 | 453.978 x 285.39 um (1.59:1) | run 45 |
 | Channels between partitions | at most 12 um | 6.456, 6.438 and 11.61 um | run 45 |
 | Pins and macros identical in both revisions | identical | identical at every level | `scripts/compare_revisions.py`, run 45 |
 | Placed cells | about 315,000 | 251,856 (base) and 300,010 (final) with taps, without the 56 SRAM macros (K = 32, the largest allowed); see the plan, section Final drop | run 45 |
-| Coverage, lines and branches | 90% | 100% and at least 99.66% at every level | runs 33, 46 to 49, 51 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | final: 30/20 sector_acc, 28/18 vertex_ranker, 28/20 top; base: 30/20 sector_acc, 28/18 (run 33) vertex_ranker, no whole run top | runs 33, 46 to 49, 51 |
+| Coverage, lines and branches | 90% | 100% and at least 99.66% at every level | runs 46 to 48, 51 to 53 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | final: 30/20 sector_acc, 28/18 vertex_ranker, 28/20 top; base: 30/20 sector_acc, 28/18 vertex_ranker, 28/20 top | runs 46 to 48, 51 to 53 |
 
 The top's sign-off slack and drop rest on the partitions' abstracts: its
 timing uses their Liberty views (paths inside them are left out), and its drop
@@ -76,36 +74,33 @@ constraints of every level and mode, the outlines sized to the utilization
 targets and checked after routing, the flow through GDS at every level and
 revision, the floorplan, revision, reset, scan shift, equivalence and flat
 timing checks, the hand-off views (`make handoff`, built from the layouts of
-run 45), and whole sign-off runs ending in `SIGNOFF PASS` of `sector_acc` in
-both revisions, `vertex_ranker` final and the top's final revision on the
-layouts of run 45 (runs 46, 47, 48 and 51).
+run 45), and whole sign-off runs ending in `SIGNOFF PASS` of every level in
+both revisions on the layouts of run 45 (runs 46 to 48 and 51 to 53).
 
 Open:
 
-- The whole runs of the ranker's base revision and of the top's base
-  revision on the layouts of run 45. On this machine the ranker's final run
-  took 140 minutes, most of it in the constraint audits of its 1,746 ports,
-  so the two could not end within the session; the ranker's was started and
-  stopped (run 51). The earlier base runs (33 for the ranker, PASS; 36 for the
-  top, FAIL on one slew and the tool row of that time) were on the layouts of
-  run 23.
-- Surviving mutants, above the bars: at the ranker 7, 16, 97 and 105, which
-  run 32 shows cannot change an output, and at the top 8 and 25, which run 37
+- Surviving mutants, above the bars: at the ranker 7, 16, 97 and 105 (6, 16,
+  97 and 105 in the base revision), which run 32 shows cannot change an
+  output, and at the top 8 and 25, which run 37
   shows cannot change an output. They stand as listed survivors; no test
   catches them.
 - DRC is judged on draws of windows of 10 um, not on the whole die. On the
-  layouts of run 45 the draws together covered 97 and 91 of 208 windows (sector_acc final and base), 166 and 118 of 364 (vertex_ranker final and base) and 267 of 1,334 (top final) (runs 46, 47, 48 and 51 and
-  the extra draws of run 50); the top's base revision has no draw on these
-  layouts. The rest of each layout has not been through the deck.
+  layouts of run 45 the draws together covered 97 and 91 of 208 windows
+  (sector_acc final and base), 166 and 159 of 364 (vertex_ranker final and
+  base) and 438 and 442 of 1,334 (top final and base) (runs 46 to 48 and 51 to 53, and the
+  extra draws of runs 50 and 54). The rest of each layout has not been
+  through the deck.
 - The final revision adds 17.0% to the accumulator's synthesized cells and
   26.8% to the ranker's, against the statement's 8% (plan, section Final
   drop).
-- Release 1.0 is not made: `make signoff` (every level and revision from a
-  clean checkout, the project's checks, and a whole run of each with
-  `--release`) has not been run. On this machine the six whole runs take
-  about eight hours one after the other (22 and 19 minutes for the
-  accumulator, 140 for the ranker's final revision, 82 for the top's, runs 46
-  to 51).
+- Release 1.0 is not made: `RELEASE=1 make signoff` (every level and
+  revision from a clean checkout, the project's checks, and a whole run of
+  each with `--release`) has not been run. On this machine the six whole
+  runs take about six to seven hours one after the other (19 to 22 minutes
+  for each accumulator run, 100 to 140 for each ranker run, 72 to 82 for each
+  top run, runs 46 to 48 and 51 to 53). As a trial on a working checkout,
+  `sector_acc` final and the top's final revision pass the release bars on
+  the layouts of run 45 (run 55); the other four were not tried.
 
 Noticed: the top's drop of run 16 (1.90% / 2.24%) could not be reproduced; at
 equal partition loads the layouts of runs 16 and 20 read the same 1.38% /
@@ -113,7 +108,9 @@ equal partition loads the layouts of runs 16 and 20 read the same 1.38% /
 `ir` check loaded the partitions with 0 mW and said nothing of it (run 26).
 The top's port registers were 0.1 ps inside the 39 ps bound in run 43; with
 the north register delay of run 45 the largest offset is 14.2 ps (final, run
-51) and 23.3 ps (base, run 49) at sign-off.
+51) and 23.3 ps (base, runs 49 and 53) at sign-off, the base revision's at
+FF on the `rst_n` register, where the flow's figure of run 45 at the worse
+corner was 16.1 ps: the flow's figure is the optimistic one there.
 
 ## Building and testing
 
@@ -130,7 +127,10 @@ It runs the lock check, the model's self-test, the case check, the bench and
 mutants at every level, the flow through routing of every level and revision,
 and on every routed level the flow's bars, the floorplan, constraint, reset,
 scan shift, equivalence and early sign-off checks, then flat timing and the
-revision comparison. It ends with a count of passed and failed steps.
+revision comparison. It ends with a count of passed and failed steps. Layouts
+and checks run in lanes side by side, each at `CI_THREADS` (3) threads, so
+that their results repeat; a clean clone of commit `c086660` with an empty
+HOME passed 76 of 76 steps in 36 minutes, beside a whole sign-off run.
 
 One level by stage: `make synth|floorplan|scan|place|cts|global_route|detail_route|finish|gds LEVEL=sector_acc REV=base`
 (outputs in `build/LEVEL-REV/`), `make check` and `make constraints` for the
