@@ -157,7 +157,13 @@ level and revision, runs the project's checks on each, and then a whole
 sign-off run of each level, one at a time and the partitions before the top,
 recording the figures into `runs/signoff.csv`; with `RELEASE=1` the runs apply
 the release bars instead, whose record check compares the figures with that
-file.
+file, and the checkout must be clean. The project's checks run in lanes beside
+the whole runs. Six whole runs one after another take longer than one sitting
+here, so `SIGNOFF_RUNS="sector_acc-base ..."` names the runs of a sitting; a run
+that passed is kept in a ledger of its commit and mode
+(`build/signoff-all/ledger/`, with the sha256 of its report), a later sitting at
+the same commit counts it while its report is unchanged, and the summary passes
+only when all six have passed at that commit.
 
 ## Documents
 
