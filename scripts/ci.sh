@@ -100,28 +100,8 @@ start_check_lanes() {
     done
 }
 
-# The partitions' netlists and the cell models, which the top's lanes read too, are
-# written once before the lanes start
-shared_jobs=()
-for rev in $REVISIONS; do
-    for level in $PARTITIONS; do
-        if [ -f "build/$level-$rev/6_final.odb" ]; then
-            background "netlist-$level-$rev" make netlist LEVEL=$level REV=$rev
-            shared_jobs+=($!)
-        fi
-    done
-done
-background cell-models make cell_models
-shared_jobs+=($!)
-wait "${shared_jobs[@]}"
-for rev in $REVISIONS; do
-    for level in $PARTITIONS; do
-        if [ -f "build/$level-$rev/6_final.odb" ]; then
-            collect "netlist-$level-$rev"
-        fi
-    done
-done
-collect cell-models
+# The partitions' netlists and the cell models, written once before the check lanes
+shared_inputs
 start_check_lanes $PARTITIONS
 
 if [ "${#top_jobs[@]}" -gt 0 ]; then

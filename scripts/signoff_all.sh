@@ -105,25 +105,8 @@ for rev in $REVISIONS; do
     collect "layout-siwa_pvf-$rev"
 done
 
-# The partitions' netlists and the cell models, which several levels' checks read, are
-# written once before the checks start
-for rev in $REVISIONS; do
-    for level in $PARTITIONS; do
-        if [ -f "build/$level-$rev/6_final.odb" ]; then
-            background "netlist-$level-$rev" make netlist LEVEL=$level REV=$rev
-        fi
-    done
-done
-background cell-models make cell_models
-wait
-for rev in $REVISIONS; do
-    for level in $PARTITIONS; do
-        if [ -f "build/$level-$rev/6_final.odb" ]; then
-            collect "netlist-$level-$rev"
-        fi
-    done
-done
-collect cell-models
+# The partitions' netlists and the cell models, written once before the check lanes
+shared_inputs
 
 # The project's own checks of every level run in lanes of their own beside the whole runs,
 # which read only the layouts' files; they are collected in order once the runs have ended

@@ -89,6 +89,33 @@ level_checks() {
     $run "equivalence-$name" make equivalence LEVEL=$level REV=$rev
 }
 
+# Write the partitions' netlists and the cell models, which several levels' checks read,
+# once before the check lanes start. Only these jobs are waited for, since other lanes may
+# be running.
+shared_inputs() {
+    local rev level
+    local jobs=()
+    for rev in $REVISIONS; do
+        for level in $PARTITIONS; do
+            if [ -f "build/$level-$rev/6_final.odb" ]; then
+                background "netlist-$level-$rev" make netlist LEVEL=$level REV=$rev
+                jobs+=($!)
+            fi
+        done
+    done
+    background cell-models make cell_models
+    jobs+=($!)
+    wait "${jobs[@]}"
+    for rev in $REVISIONS; do
+        for level in $PARTITIONS; do
+            if [ -f "build/$level-$rev/6_final.odb" ]; then
+                collect "netlist-$level-$rev"
+            fi
+        done
+    done
+    collect cell-models
+}
+
 # Print the summary and fail when a step failed
 summary() {
     echo "$1: failed steps: ${failed_steps[*]:-none}"
