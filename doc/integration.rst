@@ -24,7 +24,9 @@ Hand-off views
 ``make handoff`` collects the views of both revisions in
 ``build/handoff/REV/LEVEL/``, the partitions before the top, from layouts that
 ``make gds`` has built. ``manifest.txt`` lists every file with its sha256, the
-commit and the layout run.
+commit and the layout run. The latest hand-off was collected in the release's
+clean checkout of commit ``3953ae9`` from the layouts of run 56 (58 files,
+``make handoff HANDOFF_RUN=56 ABSTRACT_DIR=build/handoff-abstracts``).
 
 =========================  ==========================================================
 File                       Content
@@ -474,9 +476,15 @@ Sign-off coverage
 On the layouts of run 45, every level passes its whole sign-off run in both
 revisions: ``sector_acc`` (runs 46 and 47, final and base), ``vertex_ranker``
 (runs 48 and 52) and the top (runs 51 and 53), whose ``levels`` check read the
-partitions' runs of the same revision. Release 1.0 has not been built; the
-release bars (``--release``) were tried on ``sector_acc`` final and the top's
-final revision only (run 55), and both pass.
+partitions' runs of the same revision. Release 1.0 is not made yet. From a
+clean checkout of commit ``3953ae9`` (run 56), ``RELEASE=1 make signoff``
+laid every level out again (every DEF byte-identical to run 45's) and passed
+the release bars (``--release``) on ``sector_acc`` in both revisions,
+``vertex_ranker`` base and the top's base revision, with the same figures as
+the runs above. ``vertex_ranker`` final and the top's final revision have not
+been run with the release bars at that commit. As trials on a working
+checkout, ``sector_acc`` final and the top's final revision passed them in
+run 55.
 
 DRC is judged on a draw of windows of 10 um, not on the whole die. Besides
 the draw of each whole run, runs 50 and 54 drew other windows with the seeds
@@ -500,8 +508,8 @@ The top's draw also covers the partitions' layouts inside its windows.
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-- The release bars (``--release``) on the ranker's revisions and on the
-  accumulator's and the top's base revisions.
+- The release bars (``--release``) on ``vertex_ranker`` final at any commit,
+  and on the top's final revision at the release's commit ``3953ae9``.
 - DRC outside the windows drawn above, at every level.
 - Timing with real slow and fast memory views. Every figure that rests on a
   memory is an estimate (see `Typical-only memory views`_).

@@ -58,6 +58,7 @@ one.
    "45", "vertex_ranker", "final", "84f19fd", "routed", "+5.4", "0", "+4.2", "0 (3)", "0", "132,855", "60.0", "16.8", "19,623"
    "45", "siwa_pvf", "base", "84f19fd", "routed", "+86.9", "0", "+19.5", "0", "0", "6,511", "85.8", "1.2", "864"
    "45", "siwa_pvf", "final", "84f19fd", "routed", "+147.0", "0", "+17.9", "0", "0", "6,564", "85.8", "0.8", "866"
+   "56", "all six", "both", "3953ae9", "routed, GDS", "as run 45", "0", "as run 45", "0", "0", "as run 45", "as run 45", "as run 45", "as run 45"
 
 Routed rows give the worse of the two corners for hold (the fast one), and in
 brackets the global router's edges that go over the derated capacity while the
@@ -129,3 +130,7 @@ they are the sized ones.
    "54", "siwa_pvf", "final", "45", "drc, seed 32, stopped", "52", "none", "stopped so that the other runs could end in time"
    "55", "sector_acc", "final", "45", "whole, --release", "21", "PASS", ""
    "55", "siwa_pvf", "final", "45", "whole, --release", "82", "PASS", ""
+   "56", "sector_acc", "base", "56", "whole, --release", "19", "PASS", ""
+   "56", "vertex_ranker", "base", "56", "whole, --release", "124", "PASS", ""
+   "56", "siwa_pvf", "base", "56", "whole, --release", "72", "PASS", ""
+   "56", "sector_acc", "final", "56", "whole, --release", "23", "PASS", ""

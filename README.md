@@ -19,9 +19,12 @@ layouts of run 45 (flow of commit `84f19fd`), every level of both revisions
 ends its whole `signoff run` in `SIGNOFF PASS`: `sector_acc` final and base
 (runs 46 and 47), `vertex_ranker` final and base (runs 48 and 52) and the
 top's final and base revisions (runs 51 and 53), the top's `levels` check
-reading the partitions' runs of its own revision. Release 1.0 is not made
-(see below). The open items are listed
-below.
+reading the partitions' runs of its own revision. Release 1.0 is being built
+from a clean checkout of commit `3953ae9`: four of its six whole runs with the
+release bars pass (run 56: `sector_acc` both revisions, `vertex_ranker` base
+and the top's base revision), and `vertex_ranker` final and the top's final
+revision remain for a second sitting, so release 1.0 is not made yet. The open
+items are listed below.
 
 ## Targets and results
 
@@ -29,7 +32,10 @@ Layout figures are from run 45 (flow of commit `84f19fd`); sign-off figures
 from the whole runs 46 to 48 and 51 to 53 on those layouts; bench figures
 from the same runs. The runs are recorded in [runs/](runs/runs.rst), and `runs/signoff.csv`
 holds the figures that the sign-off command recorded. This README's figures
-stand at commit `64ca049` and later (layouts of the flow at `84f19fd`).
+stand at commit `64ca049` and later (layouts of the flow at `84f19fd`). Run 56,
+the release's first sitting at commit `3953ae9`, laid every level out again
+with byte-identical DEFs, and its four whole runs with `--release` gave the
+same figures as runs 46, 47, 52 and 53 (the bench's simulation time aside).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -73,8 +79,8 @@ revisions, the bench, coverage and the mutant bars at every level, the
 constraints of every level and mode, the outlines sized to the utilization
 targets and checked after routing, the flow through GDS at every level and
 revision, the floorplan, revision, reset, scan shift, equivalence and flat
-timing checks, the hand-off views (`make handoff`, built from the layouts of
-run 45), and whole sign-off runs ending in `SIGNOFF PASS` of every level in
+timing checks, the hand-off views (`make handoff`, built in the release's
+checkout of commit `3953ae9` from the layouts of run 56), and whole sign-off runs ending in `SIGNOFF PASS` of every level in
 both revisions on the layouts of run 45 (runs 46 to 48 and 51 to 53).
 
 Open:
@@ -93,14 +99,19 @@ Open:
 - The final revision adds 17.0% to the accumulator's synthesized cells and
   26.8% to the ranker's, against the statement's 8% (plan, section Final
   drop).
-- Release 1.0 is not made: `RELEASE=1 make signoff` (every level and
-  revision from a clean checkout, the project's checks, and a whole run of
-  each with `--release`) has not been run. On this machine the six whole
-  runs take about six to seven hours one after the other (19 to 22 minutes
-  for each accumulator run, 100 to 140 for each ranker run, 72 to 82 for each
-  top run, runs 46 to 48 and 51 to 53). As a trial on a working checkout,
-  `sector_acc` final and the top's final revision pass the release bars on
-  the layouts of run 45 (run 55); the other four were not tried.
+- Release 1.0 is not made. `RELEASE=1 make signoff` ran from a clean checkout
+  of commit `3953ae9` (run 56): it laid out every level and revision again,
+  ran the project's checks, and passed the whole runs of `sector_acc` base
+  (19 minutes), `vertex_ranker` base (124), the top's base revision (72) and
+  `sector_acc` final (23) with `--release`, each ending in `SIGNOFF PASS`
+  with its `record` check at 16 of 16. `vertex_ranker` final (about two hours)
+  and the top's final revision (about 80 minutes) have not been run with
+  `--release` at that commit: six whole runs one after another take longer
+  than one sitting here. The release script's ledger keeps the four passes,
+  and a second sitting in the same checkout runs
+  `RELEASE=1 SIGNOFF_RUNS="vertex_ranker-final siwa_pvf-final" make signoff`.
+  The ledger lives in that checkout's build folder: if the folder is lost,
+  all six runs are made again.
 
 Noticed: the top's drop of run 16 (1.90% / 2.24%) could not be reproduced; at
 equal partition loads the layouts of runs 16 and 20 read the same 1.38% /
