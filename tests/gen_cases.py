@@ -301,8 +301,18 @@ def build_workload():
             check_rate(result)
 
     about = ("Sustained full events, one per slot, around several vertices, with tracks failing "
-             "the cuts and the latency pair of the run latency among them.")
+             "the cuts and the first latency pair of the run latency (a full event, then 64 ambiguous "
+             "tracks per stream) among them.")
     return stim, check, about
+
+
+def empty_after_full(stim, tag, number):
+    """Full event whose last word ends slot number, then a header alone at the next edge."""
+    rng = random.Random(7003)
+    full = physics_event(rng, [512] * 4, 6)
+    first_ends = stim.event(tag, slot(number, SLOT - 513), full)
+    second_ends = stim.event(tag + 1, slot(number + 1), [[] for _ in range(model.STREAMS)])
+    return max(first_ends), max(second_ends)
 
 
 def build_latency():
@@ -312,21 +322,28 @@ def build_latency():
     latency_pair(stim, tag + 1, slot(0))
     rng = random.Random(2001)
     stim.event(tag + 3, slot(2, 62), physics_event(rng, [200, 180, 220, 160]))
+    full_last, empty_last = empty_after_full(stim, tag + 4, 3)
 
     def check(results):
         for result in results.values():
             details = result.details
-            require(len(details) == 3, "expected three events")
+            require(len(details) == 5, "expected five events")
             check_latency_pair(details[0], details[1], result.event_edges[0], result.event_edges[1])
             require(details[0]["candidates"][20] == WIDE_BIN and 20 in details[0]["second_order"][:8],
                     "candidate 20 of the full event is not sent")
             require(stat(details[1], "listed") == 256, "the lists are not full")
             require(details[1]["moved"] > 0, "no reassignment in the second event")
+            require(details[3]["tracks"] == [512] * 4, "the fourth event is not full")
+            require(details[4]["tracks"] == [0] * 4, "the fifth event has tracks")
+            require(result.event_edges[3:5] == [full_last, empty_last] and empty_last == full_last + 1,
+                    "the event without tracks does not follow the full event at the next edge")
+            require(details[4]["header_edge"] == full_last + 1, "the fifth event's headers are not at one edge")
             check_rate(result)
 
-    about = ("Worst-case latency pair: a full event ending its slot, with a wide vertex as its "
-             "candidate 20 among the eight sent, then 64 ambiguous tracks per stream early in the "
-             "next slot, then one ordinary event.")
+    about = ("Latency pairs. A full event ending its slot, with a wide vertex as its candidate 20 "
+             "among the eight sent, then 64 ambiguous tracks per stream early in the next slot; "
+             "one ordinary event; then the worst case, a full event ending its slot followed at "
+             "the next edge by an event without tracks (a header alone on every stream).")
     return stim, check, about
 
 
