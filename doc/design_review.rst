@@ -51,10 +51,12 @@ revisions. Flow checks are named by what they run, and the run records in
        last vertex word, its latency is 874 cycles against 832.
      - serious
      - The ranker keeps two copies, by event parity, of the candidate sums
-       and of the first sort's ranks. The worst case measures 698 cycles
-       (run 2).
-     - ``test=latency`` on exactly this pair, and the same pair inside
-       ``test=workload``.
+       and of the first sort's ranks. This pair measures 698 cycles (runs 2
+       and 57). The worst case for latency is a full event whose last word
+       ends its slot followed at the next edge by an event without tracks,
+       which measures 763 cycles (run 57; plan, section The worst case).
+     - ``test=latency`` on exactly this pair and on the worst case, and this
+       pair inside ``test=workload``.
    * - 4
      - Stream 2 has no track in an event. With ``last`` only on track words,
        stream 2 never closes the event, its next event merges into it, and
@@ -155,7 +157,7 @@ revisions. Flow checks are named by what they run, and the run records in
      - ``test=prompt`` (prompt sums above 65,535).
    * - 13
      - With two copies of only the candidate sums and ranks, the first event
-       of the worst-case pair sends its vertex words (679 to 690 cycles after
+       of the pair of row 3 sends its vertex words (679 to 690 cycles after
        its last word) with the bins of the second, whose best-K list is
        complete at about 293 and copied to the broadcast set. Making the
        second event wait instead puts its last vertex word at about 1,001, a
@@ -163,7 +165,8 @@ revisions. Flow checks are named by what they run, and the run records in
      - serious
      - Each candidate's bin and valid bit is also kept in two copies by event
        parity, held until that event's last vertex word.
-     - ``test=latency`` and ``test=workload`` (the pair).
+     - ``test=latency`` (both pairs) and ``test=workload`` (the pair of
+       row 3).
    * - 14
      - Stream 0 sends the header of event 7 alone during reset, and streams 1
        to 3 send theirs after the clear. The top accepts event 7 on three

@@ -444,7 +444,9 @@ final revision. ``scan_en`` reaches every scan flop and every clock gate
 through a buffer tree and is never registered, and the test enable of every
 clock gate is ``scan_en``, so every gated clock runs during shift. Resets are
 synchronous and need no bypass. In functional mode you must hold ``scan_en``
-at 0, because the block is timed only with it at 0 in that mode.
+at 0, because the block is timed only with it at 0 in that mode. While
+``scan_en`` is 1 every output is undefined, and a reset must follow scan shift
+before traffic is sent.
 
 Reset and bunch zero at the pins
 --------------------------------
@@ -460,11 +462,13 @@ Configuration. In outline:
 - The first event seen after R + 140 is discarded on every stream, and
   processing starts with the next event.
 - The outputs are invalid from at most 8 edges after ``rst_n`` is first
-  sampled 0 until the first output of the first processed event.
+  sampled 0 until the first output of the first processed event. An output
+  at edge n is the value that a receiver samples at edge n.
 - An accepted ``bx0`` activates the staged configuration. It is expected once
   per orbit (every 198 slots). A source that sends it more often must let each
   event's last vertex word leave before the second ``bx0`` after the event was
-  tagged.
+  tagged; that ``bx0`` may come at the earliest one edge before the event's
+  ``vtx_last`` word is seen at the pins.
 
 ``rst_n`` and ``bx0`` are registered in the north rows, below their pins, and
 pass through pipelines as deep as the track path. The partitions have no

@@ -9,7 +9,8 @@ the two hardened partitions (``sector_acc`` and ``vertex_ranker``). A testbench
 can be written from it alone.
 
 There is one clock, ``clk``. Every input is sampled and every output changes on
-the rising edge. "Edge n" below counts rising edges of ``clk``.
+the rising edge. "Edge n" below counts rising edges of ``clk``. An output at
+edge n is the value that a receiver samples at edge n, which edge n − 1 drove.
 
 Top-level ports
 ---------------
@@ -35,7 +36,9 @@ Port               Dir   Width  Meaning
 =================  ====  =====  ===========================================
 
 No port has backpressure. ``scan_en`` is held at 0 in functional mode, and
-``scan_in`` is then ignored and ``scan_out`` is undefined.
+``scan_in`` is then ignored and ``scan_out`` is undefined. While ``scan_en`` is
+1 every output is undefined, and a reset must follow scan shift before traffic
+is sent.
 
 Input words
 -----------
@@ -91,12 +94,13 @@ a reserved word never ends an event.
 Events
 ------
 
-Every event on every stream begins with a header and is followed by up to 512
-track words. The last word of the event, a track or the header itself, carries
-``last``. A stream with no track in an event sends the header alone with
-``last``. Tracks are numbered from 0 in the order in which they arrive on their
-stream. This number is the track index. Track words beyond the 512th of an
-event are dropped, and they get no association entry.
+Every event on every stream begins with a header and is followed by its track
+words, of which the first 512 are processed. The last word of the event, a
+track or the header itself, carries ``last``. A stream with no track in an
+event sends the header alone with ``last``. Tracks are numbered from 0 in the
+order in which they arrive on their stream. This number is the track index.
+Track words beyond the 512th of an event are dropped and get no association
+entry, but a dropped word's ``last`` still ends the event.
 
 The fabric guarantees the following, and the design is not specified for
 input that breaks it:
@@ -158,7 +162,9 @@ staged set from before that packet, and the packet becomes active at the next
 ``bx0`` comes once per orbit (every 198 slots). The design keeps two active
 sets, so an event keeps its settings until the second ``bx0`` after it was
 tagged. A source that sends ``bx0`` more often must let each event's last
-vertex word leave before that second ``bx0``.
+vertex word leave before that second ``bx0``. That second ``bx0`` may come at
+the earliest one edge before the event's ``vtx_last`` word is seen at the
+pins.
 
 Each event uses one set of settings from start to finish. It is the set that
 is active at the edge at which the event's first header, on any stream, is
@@ -307,9 +313,9 @@ The latency of an event is counted from the edge at which its last word (the
 latest ``last`` of the four streams) is sampled to the edge at which its
 ``vtx_last`` word is first seen at the pins. It is at most 832 cycles, for
 every input that keeps the fabric's rules. The worst case is a full event whose
-last word ends its slot, followed early in the next slot by an event of 64
-tracks per stream that are all ambiguous. The design sustains one event per
-576 cycles.
+last word ends its slot, followed at the next edge by an event without tracks
+(a header alone, with ``last``, on every stream). The design sustains one
+event per 576 cycles.
 
 Where requests meet
 -------------------

@@ -121,56 +121,75 @@ The worst case
 ~~~~~~~~~~~~~~
 
 The longest latency belongs to a pair of events, which the testbench's latency
-run (``test=latency``) sends. Event E1 is full (512 tracks on every stream) and
-its last word ends its slot. Event E2 has 64 tracks per stream, every one
-ambiguous, and its last word comes early in the next slot. The table gives the
-edges of run 2 (commit 8424b79), with E1's last word at edge 774 and E2's at
-840.
+run (``test=latency``) sends as its second pair. Event E1 is full (512 tracks
+on every stream) and its last word ends its slot. Event E2 has no tracks (a
+header alone, with ``last``, on every stream) and comes at the next edge, the
+first of its slot. The table gives the edges of run 57 (commit 3c9d422), with
+E1's last word at edge 2503 and E2's at 2504. Each edge is the one at which a
+handshake of the ranker or of accumulator 0 is seen, counted as the bench
+counts its outputs.
 
-=======================================  ==============  ==============  ========================================
-Stage                                    E1              E2              E2 waits for
-=======================================  ==============  ==============  ========================================
-readout, start to last group             790 to 929      949 to 1088     E1's readout and best-K list
-best-K list complete                     949             1108
-broadcast                                950 to 957      1224 to 1231    E1's association to free the candidate
-                                                                         tables
-association, start to done               961 to 1229     1269 to 1313    E1's per-candidate sums to be read
-gather, sum start to first sort start    1232 to 1276    1318 to 1362
-first sort                               1276 to 1309    1362 to 1395
-ranks written                            1318            1404
-reassignment                             1319 to 1389    1405 to 1475
-second sort's key load                   1389 to 1407    1475 to 1493
-second sort                              1407 to 1440    1493 to 1526
-last vertex word at the pin              1452            1538
-latency                                  678             698
-=======================================  ==============  ==============  ========================================
+==========================================  ==============  ==============  ========================================
+Stage                                       E1              E2              E2 waits for
+==========================================  ==============  ==============  ========================================
+readout, start to last group                2519 to 2658    2678 to 2817    E1's readout and best-K list
+best-K list complete                        2678            2837
+broadcast                                   2679 to 2686    2953 to 2960    E1's association to free the candidate
+                                                                            tables
+association, start to done                  2690 to 2958    2998 to 3011    E1's per-candidate sums to be read
+gather, sum start to first sort start       2961 to 3005    3047 to 3091    E1's ranks to be written
+first sort                                  3005 to 3038    3091 to 3124
+ranks written                               3047            3133
+reassignment, lists asked to last change    3048 to 3123    3134 to 3209
+second sort's key load                      3125 to 3136    3211 to 3222
+second sort                                 3136 to 3169    3222 to 3255
+last vertex word at the pin                 3181            3267
+latency                                     678             763
+==========================================  ==============  ==============  ========================================
 
-A lone full event takes 678 cycles and the worst pair 698, against 832. What
-limits the pair is the accumulator's single set of per-candidate sums. E2's
-association waits about 40 cycles for E1's sums to be read by the gather.
-After that E2 waits for nothing, because reassignment lasts a fixed 70 cycles
-and E1's has ended before E2's ranks are written.
+A lone full event takes 678 cycles and the worst pair 763, against 832. What
+limits the pair is the ranker's gather sequence: the gather, the first sort
+and the rank write serve one event at a time and take 86 cycles an event
+(44, 33 and 9). E2's sums are ready at 3014, but its gather starts only when
+E1's ranks are written, at 3047. From the start of its gather every event
+takes a fixed 220 cycles to its last vertex word at the pin, because
+reassignment lasts a fixed 70 cycles and the second sort and the output are
+free by then. E2's last vertex word therefore comes 86 cycles after E1's,
+whatever E2 holds, as long as E2's sums are ready when E1's ranks are
+written, and the latest pair is the one whose E2 ends earliest, one edge
+after E1: 678 + 86 - 1 = 763. Before its gather, E2 also waits for E1's
+readout, for E1's association to free the candidate tables, and for the
+accumulator's single set of per-candidate sums to be read by E1's gather, but
+each of those waits ends before E1's ranks are written.
+
+The run's first pair, whose E2 of 64 ambiguous tracks per stream begins two
+edges and ends 66 edges after E1's last word, gives 698 the same way: that
+E2's sums are ready at 1316 and E1's ranks are written at 1318. A sweep of 72 pairs in run 57 (a full event ending its slot, then
+events of 0, 1, a few, 64 ambiguous, 128 or 512 tracks per stream, 1 to 400
+edges later) gave no latency above 763 in either revision.
 
 The figure holds only because the ranker keeps two copies, selected by event
-parity, of everything that E2 writes while E1 still needs it:
+parity, of what E2 writes while E1 still needs it:
 
-- The candidate sums, which E2's gather writes at 1318 to 1362 while E1's
+- The candidate sums, which E2's gather writes at 3047 to 3091 while E1's
   reassignment, second sort and vertex words still use E1's.
-- The first sort's ranks. In the pair above E2 writes them at 1404, after
-  E1's reassignment has ended at 1389, but an E2 with fewer tracks finishes
-  its association and gather sooner and would overwrite E1's ranks during
-  E1's reassignment.
-- Each candidate's bin and valid bit, which E2's best-K list delivers at 1108
-  while E1's vertex words (up to 1452) still carry E1's bins.
+- Each candidate's bin and valid bit, which E2's best-K list delivers at 2837
+  while E1's vertex words (up to 3181) still carry E1's bins.
+
+The first sort's ranks are kept in two copies too. Because the gather
+sequence serves one event at a time, E2's ranks are written no sooner than
+86 cycles after E1's (86 in every event of run 57), while E1's reassignment
+makes its last change 76 cycles after them (3133 against 3123 above), so in
+this pair the second copy of the ranks is not what holds the figure.
 
 Each copy is held until the last vertex word of its event. An event that
 finds its parity's copy still held waits at that point.
 
 With one copy of the candidates' bins, E2 would have to wait at the broadcast
 until E1's last vertex word, and by the measured stage times its latency would
-be about 890 cycles. With one copy of the sums, E2's gather would wait for
-E1's last vertex word instead of starting at 1318, which puts its latency at
-about 832, with no margin.
+be about 960 cycles. With one copy of the sums, E2's gather would wait for
+E1's last vertex word instead of starting at 3047, which puts its latency at
+about 900, over the limit.
 
 Units
 -----
@@ -673,11 +692,12 @@ Timing exception
 ~~~~~~~~~~~~~~~~
 
 The top's functional constraints hold one exception: a false path to the
-partitions' ``scan_in`` pins. It is true because every partition's
-``scan_in`` pin reaches only the SI input of the first scan flop of its chain
-(the scan shift check traces every chain from ``scan_out`` back to
-``scan_in`` and fails on any other load), and in functional mode ``scan_en`` is
-held at 0, so each scan flop takes D and never SI. The partitions' timing views
+partitions' ``scan_in`` pins. It is true because in functional mode no
+register or output of a partition depends on its ``scan_in`` pins (the
+partitions' RTL never reads ``scan_in``, and the equivalence check, run with
+``scan_en`` at 0, proves every level's netlist equal to its RTL): ``scan_in``
+feeds the SI input of the first scan flop of each chain, and with ``scan_en``
+held at 0 each scan flop takes D and never SI. The partitions' timing views
 carry the scan arcs unconditionally, because a view has no case analysis, so
 without the exception the top would time hops that cannot capture anything.
 Shift mode times the same hops without it.

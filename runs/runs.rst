@@ -134,3 +134,8 @@ they are the sized ones.
    "56", "vertex_ranker", "base", "56", "whole, --release", "124", "PASS", ""
    "56", "siwa_pvf", "base", "56", "whole, --release", "72", "PASS", ""
    "56", "sector_acc", "final", "56", "whole, --release", "23", "PASS", ""
+   "57", "siwa_pvf", "base", "n/a, RTL only", "lock, design, bench", "1", "PARTIAL", ""
+   "57", "siwa_pvf", "final", "n/a, RTL only", "lock, design, bench", "1", "PARTIAL", ""
+   "57", "sector_acc", "base", "n/a, RTL only", "mutants", "2", "PARTIAL", ""
+   "57", "vertex_ranker", "base", "n/a, RTL only", "mutants", "9", "PARTIAL", ""
+   "57", "siwa_pvf", "base", "n/a, RTL only", "mutants", "12", "PARTIAL", ""

@@ -19,29 +19,33 @@ layouts of run 45 (flow of commit `84f19fd`), every level of both revisions
 ends its whole `signoff run` in `SIGNOFF PASS`: `sector_acc` final and base
 (runs 46 and 47), `vertex_ranker` final and base (runs 48 and 52) and the
 top's final and base revisions (runs 51 and 53), the top's `levels` check
-reading the partitions' runs of its own revision. Release 1.0 is being built
-from a clean checkout of commit `3953ae9`: four of its six whole runs with the
-release bars pass (run 56: `sector_acc` both revisions, `vertex_ranker` base
+reading the partitions' runs of its own revision. Release 1.0 was begun from
+a clean checkout of commit `3953ae9`: four of its six whole runs with the
+release bars passed (run 56: `sector_acc` both revisions, `vertex_ranker` base
 and the top's base revision), and `vertex_ranker` final and the top's final
-revision remain for a second sitting, so release 1.0 is not made yet. The open
-items are listed below.
+revision were left for a second sitting. That checkout's build folder, with
+the ledger of the four passes, has not survived on this machine, so release
+1.0 is not made, and all six whole runs are to be made again. The open items
+are listed below.
 
 ## Targets and results
 
 Layout figures are from run 45 (flow of commit `84f19fd`); sign-off figures
 from the whole runs 46 to 48 and 51 to 53 on those layouts; bench figures
-from the same runs. The runs are recorded in [runs/](runs/runs.rst), and `runs/signoff.csv`
+from the same runs, but for the worst-case latency, which is from the bench
+runs of run 57 (commit `3c9d422`). The runs are recorded in [runs/](runs/runs.rst), and `runs/signoff.csv`
 holds the figures that the sign-off command recorded. This README's figures
-stand at commit `64ca049` and later (layouts of the flow at `84f19fd`). Run 56,
+stand at commit `64ca049` and later (layouts of the flow at `84f19fd`), the
+worst-case latency at `3c9d422` and later. Run 56,
 the release's first sitting at commit `3953ae9`, laid every level out again
 with byte-identical DEFs, and its four whole runs with `--release` gave the
 same figures as runs 46, 47, 52 and 53 (the bench's simulation time aside).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Latency, last track word to last vertex word | at most 832 cycles | 698 (worst pair), both revisions | bench `test=latency`, runs 46 to 48, 51 to 53 |
+| Latency, last track word to last vertex word | at most 832 cycles | 763, both revisions, for the worst pair (a full event ending its slot, then an event without tracks at the next edge); 698 for a full event followed by 64 ambiguous tracks per stream, the workload's pair, which is the sign-off figure `bench_latency_cycles` | bench `test=latency`, run 57 (commit `3c9d422`), RTL; workload pair also runs 46 to 48, 51 to 53 |
 | Throughput | one event per 576 cycles | 576 cycles per event | bench `test=workload`, runs 46 to 48, 51 to 53 |
-| Output bit-exact to the reference model | all runs | every bench run passes, both revisions, RTL and gate netlists | sign-off `bench`, `gatesim`, runs 46 to 48, 51 to 53 |
+| Output bit-exact to the reference model | all runs | every bench run passes, both revisions, RTL and gate netlists; the latency run's worst pair on the RTL only | sign-off `bench`, `gatesim`, runs 46 to 48, 51 to 53; the worst pair in run 57 |
 | Setup, SS, 5% OCV, 25 ps uncertainty | no miss | sign-off (base / final): +24.4 / +31.1 ps sector_acc, +25.8 / +24.8 ps vertex_ranker, +96.4 / +147.8 ps top; flow (base / final): +17.0 / +22.6 ps sector_acc, +2.9 / +5.4 ps vertex_ranker, +86.9 / +147.0 ps top | runs 45 to 48, 51 to 53 |
 | Hold, 8 ps uncertainty, SS and FF | no miss | sign-off (base / final): +8.3 / +8.3 ps sector_acc, +7.8 / +7.8 ps vertex_ranker, +18.3 / +17.5 ps top; flow (base / final): +6.3 / +6.1, +6.3 / +4.2, +19.5 / +17.9 ps | runs 45 to 48, 51 to 53 |
 | Flat timing of the whole design | no miss | setup +23.2 / +15.3 ps, hold +7.8 / +8.0 ps (base / final) | run 45 |
@@ -110,10 +114,20 @@ Open:
   than one sitting here. The release script's ledger keeps the four passes,
   and a second sitting in the same checkout runs
   `RELEASE=1 SIGNOFF_RUNS="vertex_ranker-final siwa_pvf-final" make signoff`.
-  The ledger lives in that checkout's build folder: if the folder is lost,
-  all six runs are made again.
+  The ledger lived in that checkout's build folder, which is lost: all six
+  runs are to be made again, at a commit that holds the documents' later
+  corrections.
+- The latency run's worst pair (a full event, then an event without tracks
+  at the next edge, added at commit `3c9d422`) has run on the RTL only: in
+  the bench runs of run 57 and in CI's bench at every level. The gate-level
+  simulations of runs 46 to 48 and 51 to 53 ran the earlier latency run,
+  which held only the pair of 64 ambiguous tracks per stream.
 
-Noticed: the top's drop of run 16 (1.90% / 2.24%) could not be reproduced; at
+Noticed: the sign-off command takes its figure `bench_latency_cycles`, which
+the locked goal of 832 cycles reads, from the workload run alone (698, the
+pair of 64 ambiguous tracks), and reports the worst over all runs as
+`bench_max_latency_cycles` (763 in run 57), which no goal reads. The bench
+itself fails any event over 832 cycles in every run. The top's drop of run 16 (1.90% / 2.24%) could not be reproduced; at
 equal partition loads the layouts of runs 16 and 20 read the same 1.38% /
 1.64% (run 26). In a scratch build without whole partition runs, the top's
 `ir` check loaded the partitions with 0 mW and said nothing of it (run 26).
