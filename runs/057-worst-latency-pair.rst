@@ -113,9 +113,34 @@ where its own work takes longer, the second event's last vertex word is 86
 cycles after the first's, so its latency falls by one cycle for each edge of
 spacing and each track word that it sends. No case exceeds 763.
 
+Gate-level simulation
+---------------------
+
+The layouts of run 45 are not on this machine. A clean clone of commit
+``fc2cd0c`` (the documents of this run; its RTL, cases and flow are those of
+``3c9d422``) passed CI with an empty HOME (76 of 76 steps in 25 minutes),
+which laid out every level and revision through routing at 3 threads a run.
+On those layouts, ``signoff run signoff/LEVEL.toml -D revision=REV --only
+gatesim -j 2`` passed at every level and revision, 24 of 24 items each: all
+twelve bench runs, the latency run with its new pair included, on the
+synthesised and the final netlist, from three random starts and from all ones.
+
+=====================  ==========  =======
+Level and revision     Verdict     Minutes
+=====================  ==========  =======
+sector_acc base        PARTIAL     5
+sector_acc final       PARTIAL     5
+vertex_ranker base     PARTIAL     8
+vertex_ranker final    PARTIAL     9
+siwa_pvf base          PARTIAL     1
+siwa_pvf final         PARTIAL     1
+=====================  ==========  =======
+
+These layouts were not compared with run 45's, and no other sign-off check
+ran on them.
+
 What was not run
 ----------------
 
-The gate-level simulations (sign-off ``gatesim``) have not run the new pair:
-the layouts of run 45 are not on this machine, and no layout was made for this
-run. The mutants of the final revision were not run again.
+The mutants of the final revision were not run again. The stage trace and the
+sweep ran on the RTL only.

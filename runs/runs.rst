@@ -139,3 +139,9 @@ they are the sized ones.
    "57", "sector_acc", "base", "n/a, RTL only", "mutants", "2", "PARTIAL", ""
    "57", "vertex_ranker", "base", "n/a, RTL only", "mutants", "9", "PARTIAL", ""
    "57", "siwa_pvf", "base", "n/a, RTL only", "mutants", "12", "PARTIAL", ""
+   "57", "sector_acc", "base", "CI at fc2cd0c", "gatesim", "5", "PARTIAL", ""
+   "57", "sector_acc", "final", "CI at fc2cd0c", "gatesim", "5", "PARTIAL", ""
+   "57", "vertex_ranker", "base", "CI at fc2cd0c", "gatesim", "8", "PARTIAL", ""
+   "57", "vertex_ranker", "final", "CI at fc2cd0c", "gatesim", "9", "PARTIAL", ""
+   "57", "siwa_pvf", "base", "CI at fc2cd0c", "gatesim", "1", "PARTIAL", ""
+   "57", "siwa_pvf", "final", "CI at fc2cd0c", "gatesim", "1", "PARTIAL", ""

@@ -45,7 +45,7 @@ same figures as runs 46, 47, 52 and 53 (the bench's simulation time aside).
 |---|---|---|---|
 | Latency, last track word to last vertex word | at most 832 cycles | 763, both revisions, for the worst pair (a full event ending its slot, then an event without tracks at the next edge); 698 for a full event followed by 64 ambiguous tracks per stream, the workload's pair, which is the sign-off figure `bench_latency_cycles` | bench `test=latency`, run 57 (commit `3c9d422`), RTL; workload pair also runs 46 to 48, 51 to 53 |
 | Throughput | one event per 576 cycles | 576 cycles per event | bench `test=workload`, runs 46 to 48, 51 to 53 |
-| Output bit-exact to the reference model | all runs | every bench run passes, both revisions, RTL and gate netlists; the latency run's worst pair on the RTL only | sign-off `bench`, `gatesim`, runs 46 to 48, 51 to 53; the worst pair in run 57 |
+| Output bit-exact to the reference model | all runs | every bench run passes, both revisions, RTL and gate netlists | sign-off `bench`, `gatesim`, runs 46 to 48, 51 to 53; with the latency run's worst pair, run 57 (`bench` on the RTL, `gatesim` on CI's layouts of commit `fc2cd0c`) |
 | Setup, SS, 5% OCV, 25 ps uncertainty | no miss | sign-off (base / final): +24.4 / +31.1 ps sector_acc, +25.8 / +24.8 ps vertex_ranker, +96.4 / +147.8 ps top; flow (base / final): +17.0 / +22.6 ps sector_acc, +2.9 / +5.4 ps vertex_ranker, +86.9 / +147.0 ps top | runs 45 to 48, 51 to 53 |
 | Hold, 8 ps uncertainty, SS and FF | no miss | sign-off (base / final): +8.3 / +8.3 ps sector_acc, +7.8 / +7.8 ps vertex_ranker, +18.3 / +17.5 ps top; flow (base / final): +6.3 / +6.1, +6.3 / +4.2, +19.5 / +17.9 ps | runs 45 to 48, 51 to 53 |
 | Flat timing of the whole design | no miss | setup +23.2 / +15.3 ps, hold +7.8 / +8.0 ps (base / final) | run 45 |
@@ -117,11 +117,6 @@ Open:
   The ledger lived in that checkout's build folder, which is lost: all six
   runs are to be made again, at a commit that holds the documents' later
   corrections.
-- The latency run's worst pair (a full event, then an event without tracks
-  at the next edge, added at commit `3c9d422`) has run on the RTL only: in
-  the bench runs of run 57 and in CI's bench at every level. The gate-level
-  simulations of runs 46 to 48 and 51 to 53 ran the earlier latency run,
-  which held only the pair of 64 ambiguous tracks per stream.
 
 Noticed: the sign-off command takes its figure `bench_latency_cycles`, which
 the locked goal of 832 cycles reads, from the workload run alone (698, the
@@ -154,8 +149,8 @@ and on every routed level the flow's bars, the floorplan, constraint, reset,
 scan shift, equivalence and early sign-off checks, then flat timing and the
 revision comparison. It ends with a count of passed and failed steps. Layouts
 and checks run in lanes side by side, each at `CI_THREADS` (3) threads, so
-that their results repeat; a clean clone of commit `c086660` with an empty
-HOME passed 76 of 76 steps in 36 minutes, beside a whole sign-off run.
+that their results repeat; a clean clone of commit `fc2cd0c` with an empty
+HOME passed 76 of 76 steps in 25 minutes, alone on the machine (run 57).
 
 One level by stage: `make synth|floorplan|scan|place|cts|global_route|detail_route|finish|gds LEVEL=sector_acc REV=base`
 (outputs in `build/LEVEL-REV/`), `make check` and `make constraints` for the
